@@ -1,0 +1,744 @@
+Cuprite-SISO plan
+=================
+
+Cuprite-SISO is the inner soft-in soft-out demapper of an SCPPM decoder for the
+CCSDS optical downlink. A codeword of 15,120 bits is carried by 3,780 16-ary PPM
+symbols through an accumulator. Once per decoding iteration the block makes a
+max-log forward-backward pass over the 2-state accumulate-PPM trellis, takes a
+priori bit LLRs from the outer decoder and returns extrinsic bit LLRs. A
+decision-directed slot-timing loop sends a phase correction back to the front
+end.
+
+The block is one flat level, ``cuprite_siso``, in IHP SG13G2. It is signed off
+at 111 MHz at the slow corner (1.08 V, 125 C) with about 105,000 cells and 12
+single-port SRAMs. Ports, registers, stream order and the arithmetic are
+specified in ``doc/interface.rst``. This document covers the architecture, the
+clocks, the floorplan and the budgets behind them.
+
+Decoding schedule
+-----------------
+
+A codeword is stored as four segments of 945 symbols. Symbol ``i`` sits in
+segment ``i / 945`` at address ``i mod 945``, both in the count buffers of its
+bank and in the metric buffers. The sizing parameter ``ENGINES`` (2 to 4,
+planned 4) sets the number of recursion engines. Engine ``e`` owns the
+contiguous span of ``S = 3780 / ENGINES`` symbols that starts at ``e * S``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ENGINES
+     - Span S
+     - Segments read by one engine
+     - Cycles per iteration (no stalls)
+   * - 4
+     - 945
+     - one
+     - at most 2,000
+   * - 3
+     - 1,260
+     - two, crossing a segment edge
+     - about 2,560
+   * - 2
+     - 1,890
+     - two
+     - about 3,800
+
+The 12 SRAMs stay at every value of ``ENGINES``. At step ``t`` every engine
+reads symbol ``e * S + t`` (forward) or ``e * S + S - 1 - t`` (backward). Two
+engines therefore never read one segment in the same cycle. For 3 engines,
+engine 0 reads segment 1 in steps 945 to 1,259 and engine 1 reads it in steps 0
+to 629.
+
+Each iteration runs in two passes:
+
+* The forward pass reads one count word per engine per cycle in ascending order,
+  forms the branch metrics and writes the forward difference metric and the
+  four a priori LLRs of the symbol to the metric buffer.
+* The backward pass reads the count and metric buffers in descending order,
+  runs the backward recursion and sends four extrinsic LLRs per engine per
+  cycle to the output stage.
+
+One iteration is ``2 * S`` cycles plus pipeline fill and turnaround. For 4
+engines that leaves 110 cycles of overhead inside the 2,000-cycle limit. The
+product of iteration cycles and engine count must stay at or under 8,000.
+
+The first iteration of a codeword runs with a priori LLRs of zero, made inside
+the block, and takes no a priori word. Every later iteration consumes one a
+priori pass of ``S`` words in its forward pass. Every backward pass sends an
+extrinsic pass of ``S`` words, and the last iteration's words carry
+``ext_last``. The outer decoder answers every extrinsic pass that is not marked
+last with one a priori pass, so with an iteration count of ``N`` there are
+``N`` extrinsic passes and ``N - 1`` a priori passes per codeword.
+
+At span edges each engine starts its forward recursion from the metric that its
+western neighbour ended with in the previous iteration, and its backward
+recursion from its eastern neighbour's. Engine 0 always starts in state 0, the
+last engine always ends with equal backward metrics, and in iteration 1 every
+other edge starts from equal metrics. Because the edge metrics come from the
+previous iteration and the edges move with ``ENGINES``, the extrinsics of
+different engine counts differ near the edges. The decisions and the timing
+correction agree on clean codewords.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Slot-count input stage
+     - ``siso_input``
+     - clk_core
+     - Accepts one 64-bit symbol per cycle, writes the fill bank, keeps the
+       state of both banks
+   * - Branch-metric stage
+     - ``siso_branch``
+     - gated clk_core
+     - One per lane, with its own working copy of the slot LLR table. Forms
+       16 slot LLRs, 16 a priori subset sums and 32 branch metrics
+   * - Recursion engine
+     - ``siso_engine``
+     - gated clk_core
+     - Max trees for the four G values, forward and backward recursions,
+       extrinsic max trees, symbol decision
+   * - A priori input
+     - ``siso_apr``
+     - clk_core
+     - East port, pass alignment, word buffer ahead of the lanes
+   * - Extrinsic output stage
+     - ``siso_output``
+     - clk_core
+     - Collects 96 bits per cycle, skid buffer, east handshake
+   * - Slot-timing detector
+     - ``siso_timing``
+     - clk_core
+     - Early-late error, PI loop filter, west correction port
+   * - Core registers
+     - ``siso_core_regs``
+     - clk_core
+     - Shadow and working copies, COMMIT, MODE, PORTS, the quiesced switch
+   * - Register ring node
+     - ``siso_ring``, ``siso_ring_core``
+     - clk_ring, clk_core
+     - 8-bit message ring, write queue, the two handshakes to the core
+   * - Clock and reset unit
+     - ``siso_clocks``
+     - clk_a, clk_b, clk_scan
+     - Test muxes, glitch-free mux, reset synchronizers
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers of their
+own. The gates and muxes instantiate kit cells, so synthesis keeps them.
+
+The forward difference-metric update is the one-cycle loop of the design. We
+precompute the two thresholds and four candidates one stage earlier, so the
+loop is two compares of the metric against the thresholds in parallel with one
+add and one subtract, then a 4:1 select and a 12-bit saturation. The backward
+recursion uses the transposed terms. The G values come from 8-input max trees
+pipelined ahead of the loop. Each engine fans 16 slot LLRs into 32 branch sums,
+which we register before the max trees.
+
+A stall holds a whole lane in one cycle. A single registered run term drives
+every engine clock gate, the decode bank's SRAM gates and the SRAM read enables,
+so count words, metric words and the pipeline stay aligned. The lanes run in
+lockstep. ``apr_valid`` gaps stall the forward pass, and ``ext_ready`` gaps or a
+full skid buffer stall the backward pass. The run term stays up through the
+pipeline drain, so the last metric writes and extrinsic words leave before the
+gates close. ``ext_ready`` and ``apr_valid`` reach the run term through
+registers, and the skid buffers are sized for that latency.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Word
+     - Size (um)
+   * - Count buffers, banks 0 and 1, segments 0 to 3
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 8
+     - 16 slot counts of 4 bits
+     - 784.48 x 336.46
+   * - Metric buffers, one per segment
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 4
+     - 12-bit forward difference, four 5-bit a priori LLRs
+     - 416.64 x 336.46
+
+Macro area is 8 x 263,946 + 4 x 140,183 um2 = 2.672 mm2. A_BM is tied to all ones,
+every BIST input is tied inactive and A_DLY is tied to 1. All pins of both
+macros lie on the bottom edge, in Metal2. At ``ENGINES = 4`` each engine has
+one metric buffer. At 2 or 3 engines an engine writes the metric buffer
+of whichever segment its symbol sits in.
+
+Read margin
+~~~~~~~~~~~
+
+The SRAM read path binds at the slow corner. The figures below come from the
+slow Liberty of the two macros and of the standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Condition
+     - ns
+   * - A_CLK to A_DOUT, 1024x64, whole table
+     - clock slew 0.008 to 0.595 ns, load 0.8 to 64 fF
+     - 7.165 to 7.580
+   * - A_CLK to A_DOUT, 1024x32, whole table
+     - as above
+     - 7.138 to 7.551
+   * - A_CLK to A_DOUT, 1024x64, at the planned point
+     - clock slew 0.15 ns, load 5 fF
+     - 7.341
+   * - Capture register setup (sg13g2_sdfrbpq_1, D)
+     - data slew 0.10 ns, clock slew 0.10 ns
+     - 0.342
+   * - Capture register setup at the planned point
+     - data slew 0.07 ns, clock slew 0.15 ns
+     - 0.315
+
+At the worst table entry, with the 5% late derate on the SRAM and the func_a
+setup uncertainty, the margin is
+
+  9.009 - 0.27 - 7.580 x 1.05 - 0.342 = 0.44 ns.
+
+We therefore capture every A_DOUT bit in a register with no logic in front of
+it, placed at the pin, so the pin sees about 5 fF. The SRAM clock slew is held
+under 0.15 ns. The SRAM and its capture registers share the tree down to the
+last two stages, and 5% each way on those unshared 0.4 ns costs 0.04 ns. The
+margin is then
+
+  9.009 - 0.27 - 7.341 x 1.05 - 0.315 - 0.04 = 0.68 ns (func_a),
+
+  10.417 - 0.31 - 7.341 x 1.05 - 0.315 - 0.04 = 2.04 ns (func_b).
+
+Bank and segment selection happens one stage after the capture. The tree makes
+each capture register's clock lag its SRAM's by about 0.2 ns. That lag is a
+target of the tree, not part of the margin above, and the stage after the
+capture gives it back out of a nearly empty cycle.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold into the SRAM inputs also binds at the slow corner, where the macros' hold
+times are largest. We size the delay at clock slew 0.15 ns and data slew
+0.05 ns. The launching register's clock to Q is 0.36 ns at the slow corner
+(sg13g2_sdfrbpq_1, 5 fF), or 0.34 ns with the 5% early derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Hold, table range (ns)
+     - Hold at the point (ns)
+     - Delay to add (ns)
+     - Pins
+   * - A_DIN, 1024x64
+     - 0.41 to 1.22
+     - 1.05
+     - 0.76
+     - 512
+   * - A_DIN, 1024x32
+     - 0.33 to 1.08
+     - 0.91
+     - 0.62
+     - 128
+   * - A_ADDR, both
+     - 0.17 to 1.38
+     - 0.94
+     - 0.65
+     - 120
+   * - A_MEN, A_WEN, A_REN, both
+     - up to 0.94
+     - 0.47
+     - 0.18
+     - 36
+
+The delay to add is the hold plus the 0.05 ns hold uncertainty less the derated
+clock to Q. About 760 data and address pins need 0.6 to 0.8 ns each, which is
+one sg13g2_dlygate4sd3_1 (0.61 ns) and, for A_DIN of the count buffers, one
+sg13g2_dlygate4sd1_1 (0.24 ns) more. At the fast corner the A_DIN hold is
+0.40 ns, the clock to Q 0.14 ns and the two delay cells 0.37 ns, so the slow
+sizing also holds there. The delay cells, about 1,300 of them at 15 to 16 um2,
+are counted in the area budget.
+
+Setup at these pins does not bind. The Liberty setup of A_DIN is negative
+(-0.22 to -1.10 ns), that of A_ADDR is at most -0.07 ns, and that of the enables
+at most 0.97 ns, so a write or address path keeps more than 6 ns after its
+delay cells.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Loads
+   * - clk_a
+     - pad, south
+     - 9.009
+     - A side of the glitch-free mux
+   * - clk_b
+     - pad, south
+     - 10.417
+     - B side of the glitch-free mux
+   * - clk_core
+     - glitch-free mux output
+     - that of the selected clock
+     - every core register and all 12 SRAMs
+   * - clk_ring
+     - pad, south
+     - 40
+     - ring node
+   * - clk_scan
+     - pad, south
+     - 20
+     - every register in scan_shift
+
+clk_a, clk_b and clk_ring are asynchronous to one another. Each passes a test
+mux (sg13g2_mux2_2) at the root that selects clk_scan when ``scan_mode`` is
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Core clock
+     - Hold / setup uncertainty (ns)
+   * - func_a
+     - scan_mode 0, scan_en 0, B-side gate output 0
+     - clk_a
+     - 0.05 / 0.27
+   * - func_b
+     - scan_mode 0, scan_en 0, A-side gate output 0
+     - clk_b
+     - 0.05 / 0.31
+   * - scan_shift
+     - scan_mode 1, scan_en 1, B-side gate output 0
+     - clk_scan
+     - 0.05 / 0.31
+
+The scan_shift uncertainty takes the larger functional figure because the
+specification gives none for it. The case analysis on the B-side gate output in
+scan_shift is needed because a constant on the gate's enable stops at its latch
+and would leave every core register with two clock arrivals. In scan_shift each
+test-mux output carries a generated clock of its own, so the ring tree and the
+core tree each have their own mean arrival for the port-register check.
+
+Crossings are bounded with ``set_max_delay -ignore_clock_latency`` and a hold
+false path, never with clock groups or full false paths.
+
+Glitch-free mux
+~~~~~~~~~~~~~~~
+
+Each side is gated by a latch-based clock gate (sg13g2_lgcp_1), and the two
+gated clocks are ORed (sg13g2_or2_2) into clk_core. Each side's enable passes
+two flops on the falling edge of its own clock. The A enable is set from a
+select of A and the B enable being low, and the B enable likewise, so one side
+opens only after the other has closed in its own domain. The select register and
+both enable chains are in the ``rst_core_n`` domain. A reset clears both
+enables and stops clk_core without a narrow pulse, and clk_a starts it again
+after release. The mux takes a new select only when no switch is in progress.
+In scan_mode the A enable is forced on and the B enable off at the gate inputs,
+so clk_scan reaches clk_core through the A-side test mux and no extra mux sits
+in the functional path.
+
+No pulse at clk_core may be narrower than half a clk_a period (4.5045 ns). This
+is judged in a zero-delay simulation, where every legitimate pulse is a whole
+phase. Duty-cycle distortion at the slow corner (up to about 0.08 ns) is left to
+the pulse-width check of static timing.
+
+Quiesced switch
+~~~~~~~~~~~~~~~
+
+A mode switch follows the pattern of the clock gear change in "Design of
+Low-Power Media Bus" (section on the clock gear), where a control message
+selects the rate. A ring write to MODE with a new
+value closes the ports, the core drains what is in flight and reports idle, and
+only then is the select applied. The ports stay closed after the switch until a
+ring write to PORTS opens them. Decoding resumes where it stopped, at the new
+rate. The steps, and what the neighbours must do, are in ``doc/interface.rst``.
+
+Resets
+------
+
+``rst_core_n`` asserts asynchronously in the core and in the glitch-free mux
+and is released through two-stage synchronizers in clk_a, clk_b and clk_core.
+It is also synchronized into clk_ring, where it makes the ring answer retry and
+flush its queue. ``rst_ring_n`` asserts asynchronously in the ring node and is
+released on clk_ring. Its copy in clk_core clears the core end of both
+handshakes and never touches a core register. The core's request synchronizer
+is two stages longer than that copy, so a toggle left by a ring reset is always
+cleared before it can emerge. The crossing address and data registers carry no
+reset. In scan_mode each synchronized reset is replaced by its port.
+
+Each reset's minimum length is set by clk_ring, the slowest clock that it must
+clear, and is given with what each reset does in ``doc/interface.rst``.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - Ring write queue
+     - clk_core registers
+     - Toggle request synchronized into clk_core, address and data held until
+       the acknowledge returns
+   * - clk_core status and applied count
+     - ring mirror
+     - The same handshake in the other direction
+   * - Core select
+     - clk_a, clk_b
+     - Two-stage falling-edge synchronizers inside the glitch-free mux
+   * - A enable, B enable
+     - the other side, and clk_core
+     - Two-stage synchronizers
+   * - rst_core_n, rst_ring_n
+     - each domain
+     - Reset synchronizers
+
+A core write takes two clk_core and two clk_ring cycles, and longer while
+clk_core is switching or stopped. The ring cannot be held back, so the node
+keeps a four-entry queue of core writes, counting the crossing register.
+
+Floorplan
+---------
+
+Utilization is standard cells and macros over the core area, taken at global
+placement of the scan netlist with the SRAM hold delay cells counted. The final
+figure after the tree and repair is reported beside it and will be about 4
+points higher.
+
+Area budget
+~~~~~~~~~~~
+
+Standard cells at placement are budgeted at 1.55 mm2, from about 10,000 scan
+registers at 64 um2 and 95,000 other cells at about 10 um2. With the SRAMs that
+is 4.222 mm2, and at 62% the core needs 6.81 mm2. At 1.5:1 that is a core of
+3,196 x 2,131 um. We take a die of 3,200 x 2,150 um (6.88 mm2, aspect 1.488)
+with the core inset by about 10 um, so the core is 3,180 x 2,130 um (6.773 mm2) and
+utilization is 62.3%.
+
+The 7 mm2 outline allows a die of 3,240 x 2,160 um at 1.5:1. Its core of
+6.892 mm2 at 62% holds 1.60 mm2 of standard cells, only 3% above the budget.
+The budget holds only with about one register in ten cells, so registers are
+counted at the first synthesis. If 62% then needs a die over 7 mm2, registers
+are cut first (capture and bank-select stages, depth of the max trees), and the
+outline is fixed from the scan netlist once it fits.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+No two macros abut. The kit's SRAM brings Metal3 word lines and Metal1 and
+Metal2 shapes to within 0.06 um of its edges, so every macro keeps at least
+20 um to its neighbours, and the floorplan check fails on any closer pair. We
+use 20.16 um, the first multiple of both track pitches (0.42 and 0.48 um) above
+20 um. The gaps stay free of cells, which would have no pin access there.
+
+The eight count buffers form a west block two macros wide, flush with the north
+and west core edges, one row per segment. Rows 0 and 1 face a shared channel A
+with their pins and rows 2 and 3 a channel B, so each pin edge has its capture
+registers beside it. Channel A feeds engines 0 and 1, channel B engines 2 and 3.
+
+Each channel serves four macros with 256 capture registers, 128 bank-select
+registers and muxes and about 560 hold delay cells, about 0.035 mm2. They sit in
+a 30 um strip along each pin edge, 0.095 mm2 for the two strips of a channel,
+which they fill to 37% and leave room for repair. The middle 90 um of the
+channel is kept free of cells for the wires. About 230 signals run along a
+channel, to the engines and from the input stage. The middle lane gives 214
+tracks on each of the two horizontal layers (Metal3 and Metal5, 0.42 um pitch),
+so they take about half of it. A channel is therefore 30 + 90 + 30 = 150 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - um
+   * - Count-buffer block width
+     - 2 x 784.48 + 20.16
+     - 1,589.12
+   * - Count-buffer block height
+     - 4 x 336.46 + 2 x 150 + 20.16
+     - 1,666.00
+   * - Space under the block
+     - 2,130 - 1,666.00
+     - 464.00
+   * - Clock corridor
+     -
+     - 120
+   * - Engine field width
+     - 3,180 - 1,589.12 - 120
+     - 1,470.88
+   * - Space between metric buffers in a row
+     - 1,470.88 / 2 - 416.64
+     - 318.80
+   * - Farthest sink from the clock pins
+     - 1,531 + 2,130 (Manhattan)
+     - about 3,660
+
+Macro origins below are in core coordinates, lower left at (0, 0), for the
+planned core. The floorplan script sizes the core from the synthesized area and
+places the macros by the same rules, so its coordinates follow the core. R0 puts
+the pins on the south face and MX on the north face. Each metric buffer is
+centred in its half of the engine field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+   * - Count buffer, bank 0 / bank 1, segment 0
+     - 0 / 804.64
+     - 1,793.54
+     - R0
+   * - Count buffer, bank 0 / bank 1, segment 1
+     - 0 / 804.64
+     - 1,307.08
+     - MX
+   * - Count buffer, bank 0 / bank 1, segment 2
+     - 0 / 804.64
+     - 950.46
+     - R0
+   * - Count buffer, bank 0 / bank 1, segment 3
+     - 0 / 804.64
+     - 464.00
+     - MX
+   * - Metric buffer 0 / 1
+     - 1,868.52 / 2,603.96
+     - 1,793.54
+     - R0
+   * - Metric buffer 2 / 3
+     - 1,868.52 / 2,603.96
+     - 0
+     - MX
+
+::
+
+              north
+       +-------------------------+-----+---------------------------------+
+       | [CB b0 s0]  [CB b1 s0]  |     | [MB0]                    [MB1]  |
+       |   channel A, 150 um     -->       engine 0      engine 1        |
+       | [CB b0 s1]  [CB b1 s1]  |     |                                 |
+       |   20 um                 |     |                                 |
+       | [CB b0 s2]  [CB b1 s2]  |     |                        output   | east
+       |   channel B, 150 um     -->       engine 2      engine 3        | apr_
+       | [CB b0 s3]  [CB b1 s3]  |     |                                 | ext_
+  west | input stage, detector,  |clock|                                 |
+  cnt_ | ring node               |root | [MB2]                    [MB3]  |
+  tc_  +-------------------------+-----+---------------------------------+
+          ring_, rst_, scan_     clk_*          south
+
+The metric buffers sit on the north and south core edges of the engine field
+with their pins towards their engine. Engines get placement regions next to
+their metric buffer and their channel's mouth, and soft blockages keep other
+logic out of the middle of the channels. The input stage, the timing detector
+and the ring node sit under the count-buffer block. The clock root sits at the
+south edge in the 120 um corridor east of the block, which stays free of
+macros.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - West
+     - ``cnt_``, ``tc_``
+     - 80
+     - lower 460 um, beside the input stage and detector
+   * - East
+     - ``apr_``, ``ext_``
+     - 183
+     - spread over the edge, about 11 um apart
+   * - South
+     - ``ring_``, ``rst_``, ``scan_``
+     - 38
+     - under the ring node, west of the corridor
+   * - South
+     - clk_a, clk_b, clk_ring, clk_scan
+     - 4
+     - at the corridor, clk_a and clk_b side by side
+
+Power grid
+~~~~~~~~~~
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the block's power pins. Macro grids cross the SRAMs' vertical
+Metal4 supply pins with Metal5 straps. TopMetal2 is left to the top. Static IR
+drop must stay at or under 3% on each rail, fed at the crossings with the top's
+TopMetal2 straps that ``doc/integration.rst`` gives. Signal routing uses Metal1
+to Metal5, and only Metal5 over the SRAMs.
+
+Insertion-delay budget
+----------------------
+
+Insertion delay is at most 3.0 ns to every register and SRAM clock pin in
+func_a and func_b at every corner. The two modes agree within 0.2 ns and skew
+is at most 0.6 ns. The clock pins sit near the south centre, so the farthest
+sink is about 3.7 mm of wire away. We budget the slow corner as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Stages
+     - ns
+   * - Root: test mux, side gate, OR
+     - 3
+     - 0.7
+   * - Trunk from the pins to the die centre (Metal4 and Metal5, double width
+       and spacing)
+     -
+     - 0.5
+   * - Gated branch: two arm buffers, one clock gate, three buffer levels
+     - 6
+     - 1.5
+   * - Reserve
+     -
+     - 0.3
+   * - Total
+     -
+     - 3.0
+
+The cell delays come from the slow standard-cell Liberty at the stated input
+slew and load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input slew (ns), load (fF)
+     - Rise / fall (ns)
+   * - sg13g2_mux2_2, A1 to X
+     - 0.10, 20
+     - 0.233 / 0.272
+   * - sg13g2_lgcp_1, CLK to GCLK
+     - 0.10, 10
+     - 0.193 / 0.170
+   * - sg13g2_or2_2, A to X
+     - 0.09, 20
+     - 0.192 / 0.267
+   * - sg13g2_buf_16, A to X
+     - 0.10, 150
+     - 0.175 / 0.178
+   * - sg13g2_slgcp_1, CLK to GCLK
+     - 0.15, 50
+     - 0.394 / 0.348
+   * - sg13g2_slgcp_1, CLK to GCLK
+     - 0.15, 80
+     - 0.524 / 0.459
+   * - sg13g2_buf_8, A to X
+     - 0.10, 64
+     - 0.168 / 0.172
+
+The root's rising edge takes 0.62 ns, leaving 0.08 ns for its short wires. Two
+arm stages on sg13g2_buf_16 with their wire take 0.5 ns, the gate 0.4 ns and
+three sg13g2_buf_8 levels 0.6 ns. The clock gate with test enable exists only in
+size 1, so each engine and each bank has several gates placed near the leaves,
+each driving one buffer or under 50 fF. At 80 fF a gate alone would take
+0.52 ns. The kit's fanout limit of 8 applies to the tree too, and six stages at
+fanout 8 reach far more than the 10,000 registers. A and B share the whole tree
+below the OR, so the A/B difference is set by the two root branches, which are
+placed as mirror images.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers, and every
+port has a register next to its pin. Readies take the budget of their
+interface. The time left inside the block is the period less the outside delay
+and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay func_a / func_b (ns)
+     - Inside func_a / func_b (ns)
+   * - ``cnt_`` in and out
+     - 3.6 / 4.2
+     - 5.14 / 5.91
+   * - ``tc_`` out (45%)
+     - 4.05 / 4.69
+     - 4.68 / 5.42
+   * - ``apr_``, ``ext_`` in and out (50%)
+     - 4.50 / 5.21
+     - 4.23 / 4.90
+   * - ``ring_`` in and out
+     - 16 / 16
+     - 23.73 / 23.69
+   * - ``scan_`` (40% of clk_scan)
+     - 8 / 8
+     - 11.73 / 11.69
+
+In scan_shift every port takes 40% of the clk_scan period, 8 ns, which leaves
+11.69 ns inside. Data from the east ports is pipelined towards the engines
+rather than reaching them in the cycle it arrives. Every port register lies
+within 300 ps of its own clock's mean arrival in every mode.
+
+Scan
+----
+
+Every register is a scan register. Eight chains run through ``scan_in[7:0]``
+and ``scan_out[7:0]``, stitched by location after the first global placement,
+about 1,250 registers each. A chain stays within one clock tree, or crosses with
+a lockup latch (sg13g2_dllrq_1), and no chain ends on a synchronizer's first
+stage. ``scan_en`` gets a buffer tree. Clock gates take ``scan_en`` on their
+test enable.
+
+Scan capture (scan_mode 1, scan_en 0) clocks the ring tree and the core tree
+from clk_scan, and the functional modes false-path the crossings between them.
+We therefore add a capture check with scan_mode 1 and scan_en 0 in which every
+crossing is timed for hold on clk_scan and repaired with delay cells.
+
+Level and sign-off
+------------------
+
+The design is one flat level, ``cuprite_siso``, because its size fits sign-off
+on this machine in one level. The specification's ``cells`` limit of 210,000 is
+a ceiling at twice the 105,000 estimate, since synthesis settings alone move the
+count by half. We set ``ENGINES`` against the estimate and hold the first
+synthesis count against the machine's one-level limit of about 150,000 cells.
+
+Sign-off covers function, equivalence, crossings, timing in the three modes at
+the slow and fast corners, layout, power and DRC and LVS. The project's own
+scripts measure what it does not:
+
+* utilization at placement and the die's area and aspect (floorplan check)
+* insertion delay per mode for registers and for SRAMs, the A/B difference,
+  skew, and clock slew at every clock-tree pin
+* the scan chains, by a shift simulation
+* the timing-correction latency
+* the switch-over pulses (no clk_core pulse under 4.5045 ns).
+
+Status
+------
+
+RTL freeze has not been declared. Measured figures (cell count, utilization,
+timing, insertion delay, IR drop) are to be measured and will be recorded in
+``runs/``. Where this document quotes a delay or margin it is derived from the
+Liberty data, not measured.
