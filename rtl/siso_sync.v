@@ -1,0 +1,23 @@
+// Multi-stage synchronizer for a single level or toggle signal.
+module siso_sync #(
+    parameter STAGES = 2
+) (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire d,
+    output wire q
+);
+
+    reg [STAGES-1:0] stage;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage <= {STAGES{1'b0}};
+        end else begin
+            stage <= {stage[STAGES-2:0], d};
+        end
+    end
+
+    assign q = stage[STAGES-1];
+
+endmodule
