@@ -1,0 +1,5 @@
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_liberty $cell_lib
+foreach lib $macro_libs { read_liberty $lib }

@@ -1,0 +1,71 @@
+# RUN
+set design cuprite_siso
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+# Every stage runs on eight threads, so a rerun gives the same layout.
+set_thread_count 8
+
+# KIT
+# The views are the ones that sign-off reads, the flow platform's where it has them and the kit's own elsewhere.
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set count_buffer RM_IHPSG13_1P_1024x64_c2_bm_bist
+set metric_buffer RM_IHPSG13_1P_1024x32_c2_bm_bist
+set macro_lefs {}
+set macro_libs {}
+foreach name [list $count_buffer $metric_buffer] {
+    lappend macro_lefs [lindex [glob $platform_dir/lef/$name.lef $sram_dir/lef/$name.lef] 0]
+    lappend macro_libs [lindex [glob $platform_dir/lib/${name}_slow_1p08V_125C.lib $sram_dir/lib/${name}_slow_1p08V_125C.lib] 0]
+}
+set rc_script $platform_dir/setRC.tcl
+
+# FLOORPLAN
+set utilization 0.62
+set utilization_tolerance 0.02            ;# also covers the design-rule buffers placed before detailed placement
+set aspect_ratio 1.5
+set die_area_limit 7.0e6
+set core_margin_x 10.08                  ;# sites of 0.48 um
+set core_margin_y 11.34                  ;# rows of 3.78 um
+set site CoreSite
+set hold_cell sg13g2_dlygate4sd3_1      ;# one per SRAM input, counted before it is placed
+set macro_gap 20.16
+set macro_halo 4.0
+set channel_height 150.0
+set channel_pin_strip 30.0              ;# beside each pin edge, left open for capture registers
+set clock_corridor 120.0
+set output_strip 150.0                   ;# east of the engine regions, for the output and a priori stages
+set min_routing_layer Metal1
+set max_routing_layer Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Count buffer n holds bank n / 4 and segment n % 4. Metric buffers and engines go by lane,
+# and names are matched without their escapes.
+set count_buffer_name {^g_count\[(\d)\]\.}
+set metric_buffer_name {^g_metric\[(\d)\]\.}
+set lane_name {^g_lane\[(\d)\]\.}
+
+# SCAN
+set scan_chains 8
+set scan_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set macro_strap_pitch 25.2
+
+# PLACEMENT
+set place_density 0.68
+set place_seed 1
