@@ -453,11 +453,22 @@ module cuprite_siso #(
                 .gclk        (gclk_loop)
             );
 
+            // The load strobe is registered beside each lane because one cycle from the
+            // bank state to 512 table registers across the engine field missed setup.
+            reg lane_table_load;
+
+            always @(posedge clk_core or negedge rst_core_sync_n) begin
+                if (!rst_core_sync_n)
+                    lane_table_load <= 1'b0;
+                else
+                    lane_table_load <= table_load;
+            end
+
             siso_branch u_branch (
                 .clk             (clk_core),
                 .gclk            (gclk_branch),
                 .rst_n           (rst_core_sync_n),
-                .table_load      (table_load),
+                .table_load      (lane_table_load),
                 .table_value     (table_shadow),
                 .in_valid        (in_valid),
                 .in_first        (in_first),
