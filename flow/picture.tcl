@@ -8,3 +8,7 @@ read_def $build_dir/$design.placed.def
 save_image -width 1600 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Regions false} \
     $build_dir/placement.png
+
+save_image -width 800 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Misc/Regions false} \
+    $build_dir/placement_small.png

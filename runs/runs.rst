@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ns at the slow corner
+(slow_1p08V_125C) in func_a unless stated, with scan registers, clock gates,
+5% derate and the locked uncertainty in. Placed timing uses ideal clocks and
+placement parasitics, and hold is before any repair. Area is the standard-cell
+area of the synthesized netlist (non-scan registers) in um2.
+
+====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
+Run   Commit      Stage        WNS             TNS       Hold     Overflow  DRC    Area         Record
+====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
+r01   7b5e796     synthesis    -1.05 (est.)    -148.9    n/a      n/a       n/a    876,340      `r01 <r01-first-synthesis.rst>`_
+r02   7b5e796     placement    -3.086          -95.1     -0.560   n/a       n/a    876,340      `r02 <r02-first-placement.rst>`_
+r03   ad0f029     placement    +0.250          0.0       -0.542   n/a       n/a    877,214      `r03 <r03-table-load.rst>`_
+====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
