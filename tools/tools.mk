@@ -8,6 +8,24 @@ synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIP
 # Stages pass laypnr's own .odb between them, and DEF goes out to the picture, the checks and sign-off.
 layout = laypnr -no_splash -threads $(THREADS) -log $(FLOW)/logs/$(or $(2),$(1)).log -exit flow/$(1).tcl > /dev/null
 
+# SIMULATION
+# Four states throughout. Netlists run with the kit's cell models and their timing checks off.
+CHECK_THREADS := 4
+simulate = timeout 600 poppy sim --top $(1) -DFUNCTIONAL --threads $(CHECK_THREADS) $(2) > $(3) 2>&1
+simulate_netlist = $(call simulate,$(1),-nospecify $(2),$(3))
+
+# EQUIVALENCE
+# equivalence.tcl writes the reference and the job. The checker refuses a path through a symbolic
+# link, so it runs in the real folder, and only its exit code 0 is a proof.
+equivalence_setup = THREADS=$(CHECK_THREADS) gatesyn tools/equivalence.tcl $(1) $(2) > $(1)/reference.log 2>&1
+define equivalence_check
+(cd $$(realpath $(1)) && timeout 900 eqcheck --config job.yaml > check.log 2>&1); status=$$?; \
+verdict="$$(sed -n 's/.*Verdict: //p' $(1)/check.log | head -n 1)"; \
+if [ $$status -eq 0 ]; then echo "EQUIVALENCE PASS: $$verdict"; \
+else echo "EQUIVALENCE FAIL (exit $$status): $${verdict:-no verdict, see $(1)/check.log}"; fi; \
+exit $$status
+endef
+
 # TOOL CHECK
 # CI asks for the list so that a missing tool fails the run before any stage starts.
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
