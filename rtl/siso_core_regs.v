@@ -52,11 +52,19 @@ module siso_core_regs (
     reg [7:0]   gains_shadow;
     reg [3:0]   iterations_shadow;
 
+    // One enable per entry, because an indexed part-select under an asynchronous
+    // reset was read by one front end as clearing the other entries.
+    integer entry;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             table_q <= TABLE_DEFAULT;
-        end else if (write_shadow && write_table) begin
-            table_q[wr_addr[3:0]*8 +: 8] <= wr_data[7:0];
+        end else begin
+            for (entry = 0; entry < 16; entry = entry + 1) begin
+                if (write_shadow && write_table && (wr_addr[3:0] == entry)) begin
+                    table_q[entry*8 +: 8] <= wr_data[7:0];
+                end
+            end
         end
     end
 
