@@ -1,0 +1,377 @@
+`timescale 1ns / 1ps
+
+module cuprite_siso_tb;
+
+  // GEOMETRY
+  localparam int SYMBOLS = 3780;
+  localparam int ENGINES = 4;
+  localparam int SPAN = SYMBOLS / ENGINES;
+  localparam int MAX_CASES = 4;
+  localparam int MAX_CODEWORDS = 4;
+  localparam int CNT_DEPTH = 32768;
+  localparam int APR_DEPTH = 16384;
+  localparam int EXT_DEPTH = 32768;
+  localparam int TC_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 256;
+
+  // REGISTER MAP
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_STATUS = 7'h01;
+  localparam logic [6:0] REG_APPLIED = 7'h02;
+  localparam logic [6:0] REG_QUEUE = 7'h03;
+  localparam logic [6:0] REG_TABLE = 7'h10;
+  localparam logic [6:0] REG_GAINS = 7'h20;
+  localparam logic [6:0] REG_ITERATIONS = 7'h21;
+  localparam logic [6:0] REG_COMMIT = 7'h22;
+  localparam logic [6:0] REG_MODE = 7'h30;
+  localparam logic [6:0] REG_PORTS = 7'h31;
+  localparam logic [15:0] CHIP_ID = 16'hC501;
+
+  localparam logic [7:0] RESP_DONE = 8'h01;
+  localparam logic [7:0] RESP_RETRY = 8'h02;
+  localparam logic [7:0] RESP_BAD = 8'h03;
+
+  localparam int ST_IDLE = 0;
+  localparam int ST_RESET = 1;
+  localparam int ST_SWITCH = 2;
+  localparam int ST_CLOCK_B = 3;
+  localparam int ST_COMMIT = 4;
+  localparam int ST_PORTS = 5;
+  localparam int ST_FILL = 6;
+  localparam int ST_DECODE = 7;
+
+  localparam int KIND_READ_ONLY = 0;
+  localparam int KIND_CORE = 1;
+  localparam int KIND_BAD = 2;
+
+  // TIMING
+  localparam real PORT_SKEW = 1.0;       // ns after each core clock edge
+  localparam real RING_SAMPLE = 1.0;
+  localparam real RING_DRIVE = 2.0;
+  localparam real RESET_MIN = 160.0;
+  localparam real MIN_PULSE = 4.5045;
+  localparam real EDGE_MATCH = 0.002;
+
+  localparam int CLOCK_A = 0;
+  localparam int CLOCK_B = 1;
+  localparam int CLOCK_EITHER = 2;
+
+  // DUT PORTS
+  logic clk_a;
+  logic clk_b;
+  logic clk_ring;
+  logic clk_scan;
+  logic rst_core_n;
+  logic rst_ring_n;
+  logic [63:0] cnt_data;
+  logic cnt_first;
+  logic cnt_valid;
+  wire cnt_ready;
+  wire [11:0] tc_phase;
+  wire tc_valid;
+  logic [79:0] apr_data;
+  logic apr_first;
+  logic apr_valid;
+  wire apr_ready;
+  wire [95:0] ext_data;
+  wire ext_first;
+  wire ext_last;
+  wire ext_valid;
+  logic ext_ready;
+  logic [7:0] ring_in;
+  logic ring_in_start;
+  wire [7:0] ring_out;
+  wire ring_out_start;
+  logic scan_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  cuprite_siso dut (
+    .clk_a          (clk_a),
+    .clk_b          (clk_b),
+    .clk_ring       (clk_ring),
+    .clk_scan       (clk_scan),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .cnt_data       (cnt_data),
+    .cnt_first      (cnt_first),
+    .cnt_valid      (cnt_valid),
+    .cnt_ready      (cnt_ready),
+    .tc_phase       (tc_phase),
+    .tc_valid       (tc_valid),
+    .apr_data       (apr_data),
+    .apr_first      (apr_first),
+    .apr_valid      (apr_valid),
+    .apr_ready      (apr_ready),
+    .ext_data       (ext_data),
+    .ext_first      (ext_first),
+    .ext_last       (ext_last),
+    .ext_valid      (ext_valid),
+    .ext_ready      (ext_ready),
+    .ring_in        (ring_in),
+    .ring_in_start  (ring_in_start),
+    .ring_out       (ring_out),
+    .ring_out_start (ring_out_start),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real period_a;
+  real period_b;
+  real period_ring;
+  real period_scan;
+  real phase_a;
+  real phase_b;
+  real phase_ring;
+  real phase_scan;
+  real watchdog_ns;
+  event bench_go;                        // clocks and helper processes start
+  bit hold_a;                            // stops clk_a low while set
+  bit use_b;                             // clock the bench drives the core ports from
+  wire clk_tb = use_b ? clk_b : clk_a;
+
+  // RESULTS
+  int errors;
+  int core_cycle;
+  bit checks_on;
+  bit finished;
+  string first_error;
+
+  // RANDOM NUMBERS
+  // The bench keeps its own generator so that every simulator draws the same sequence for a seed.
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [7:0] random_byte();
+    logic [31:0] word;
+    word = random_word();
+    return word[7:0];
+  endfunction
+
+  function automatic logic [63:0] random_wide();
+    return {random_word(), random_word()};
+  endfunction
+
+  // REPORTING
+  function automatic string now();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  task automatic note(input string text);
+    $display("[%s] %s", now(), text);
+  endtask
+
+  task automatic error(input string text);
+    errors++;
+    if (errors == 1)
+      first_error = $sformatf("%s: %s", now(), text);
+    if (errors <= 40)
+      $display("[%s] MISMATCH %s", now(), text);
+    else if (errors == 41)
+      $display("[%s] further mismatches are counted only", now());
+  endtask
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("FIGURE cycles %0d", core_cycle);
+    if (errors == 0) begin
+      $display("[%s] %s: all checks passed", now(), test_name);
+      $display("BENCH PASS");
+    end else begin
+      $display("[%s] %s: %0d mismatches, first at %s", now(), test_name, errors, first_error);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endtask
+
+  // A fatal mismatch stops the calling process and leaves the dump to one place.
+  bit fatal_pending;
+
+  task automatic fatal(input string text);
+    error(text);
+    fatal_pending = 1;
+    wait (!fatal_pending);
+  endtask
+
+  initial begin
+    fatal_pending = 0;
+    wait (fatal_pending);
+    dump_state();
+    finish_run();
+  end
+
+  `include "cuprite_siso_tb_cases.svh"
+  `include "cuprite_siso_tb_ports.svh"
+  `include "cuprite_siso_tb_ring.svh"
+  `include "cuprite_siso_tb_tests.svh"
+
+  // CLOCKS
+  initial begin
+    clk_a = 1'b0;
+    @(bench_go);
+    #(phase_a);
+    forever begin
+      wait (!hold_a);
+      clk_a = 1'b1;
+      #(period_a / 2.0);
+      clk_a = 1'b0;
+      #(period_a / 2.0);
+    end
+  end
+
+  initial begin
+    clk_b = 1'b0;
+    @(bench_go);
+    #(phase_b);
+    forever begin
+      clk_b = 1'b1;
+      #(period_b / 2.0);
+      clk_b = 1'b0;
+      #(period_b / 2.0);
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    @(bench_go);
+    #(phase_ring);
+    forever begin
+      clk_ring = 1'b1;
+      #(period_ring / 2.0);
+      clk_ring = 1'b0;
+      #(period_ring / 2.0);
+    end
+  end
+
+  initial begin
+    clk_scan = 1'b0;
+    @(bench_go);
+    #(phase_scan);
+    forever begin
+      clk_scan = 1'b1;
+      #(period_scan / 2.0);
+      clk_scan = 1'b0;
+      #(period_scan / 2.0);
+    end
+  end
+
+  localparam string case_list [4] = '{"workload", "retable", "default", "noisy"};
+
+  // WATCHDOG
+  initial begin
+    @(bench_go);
+    #(watchdog_ns);
+    fatal($sformatf("watchdog: %s still running after %0.0f ns", test_name, watchdog_ns));
+  end
+
+  // MAIN
+  initial begin
+    string period_text;
+
+    // Every bench variable is set here, because gate-level runs fill the rest with random values.
+    errors = 0;
+    core_cycle = 0;
+    checks_on = 0;
+    finished = 0;
+    first_error = "";
+    hold_a = 0;
+    use_b = 0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    cnt_data = 64'd0;
+    cnt_first = 1'b0;
+    cnt_valid = 1'b0;
+    apr_data = 80'd0;
+    apr_first = 1'b0;
+    apr_valid = 1'b0;
+    ext_ready = 1'b0;
+    ring_in = 8'h00;
+    ring_in_start = 1'b0;
+    init_cases();
+    init_ports();
+    init_ring();
+
+    // plusargs
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    period_a = 9.009;
+    if ($value$plusargs("period_ns=%s", period_text))
+      period_a = period_text.atoreal();
+    if (period_a < 5.0 || period_a > 100.0) begin
+      $display("bad +period_ns %0.3f", period_a);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    period_b = 10.417;
+    period_ring = 40.0;
+    period_scan = 20.0;
+    random_state = 32'h9E3779B9 ^ (seed * 32'h01000193) ^ 32'h5BD1E995;
+    if (random_state == 0)
+      random_state = 32'h1;
+    repeat (4)
+      void'(random_word());
+
+    // phases differ per seed
+    phase_a = 0.5 + random_below(8000) / 1000.0;
+    phase_b = 0.5 + random_below(9000) / 1000.0;
+    phase_ring = 0.5 + random_below(38000) / 1000.0;
+    phase_scan = 0.5 + random_below(18000) / 1000.0;
+    watchdog_ns = watchdog_for(test_name);
+    $display("[%s] test %s seed %0d clk_a %0.3f ns clk_b %0.3f ns phases %0.3f %0.3f %0.3f ns",
+             now(), test_name, seed, period_a, period_b, phase_a, phase_b, phase_ring);
+    if (!known_test(test_name)) begin
+      $display("unknown test %s", test_name);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+    agent_hold = 0;
+    queued_case = -1;
+    queued_codeword = 0;
+    long_gap_permille = 0;
+    test_done = 0;
+    foreach (case_list[index]) begin
+      int case_id;
+      load_case(case_list[index], case_id);
+    end
+
+    #(0.1);
+    -> bench_go;
+    -> test_go;
+    wait (test_done);
+    finish_run();
+  end
+
+endmodule
