@@ -509,8 +509,9 @@ Data is 16 bits. Unused bits read 0 and are ignored on write.
      - PORTS
      - W
      - 0
-     - Bit 0 = 1 opens the streaming ports. Cleared by a core reset and by
-       every switch.
+     - Bit 0 = 1 opens the streaming ports and lets the lanes run. Cleared by
+       a core reset and by every switch. While it is 0 the lanes are held,
+       even in a pass that needs no port.
 
 ID and QUEUE live in the ring node. The other registers live in the core and
 are written through the write queue. STATUS and APPLIED are mirrors of a
@@ -621,7 +622,8 @@ made with every handshake idle. The steps are:
    kept, and a due ``tc_valid`` strobe waits. PORTS is cleared and STATUS bit 2
    is set.
 3. The core holds the lanes and waits until no transfer or SRAM write is in
-   flight.
+   flight. The lanes stay held until step 7, also in a first forward pass,
+   which needs no port.
 4. The core applies the select. The old side's gate closes in its own clock
    domain, and only then does the new side's gate open in its own. clk_core
    shows no pulse narrower than 4.5045 ns.
@@ -651,8 +653,8 @@ Where requests meet
    * - Ring write during a forward or backward pass
      - Shadow writes and COMMIT do not touch the pass in progress. A MODE write
        with a new value stops the pass for the switch, and it resumes after
-       PORTS reopens. A PORTS write of 0 closes the ports, which stalls the
-       lanes at their next transfer.
+       PORTS reopens. A PORTS write of 0 closes the ports and holds the lanes
+       until PORTS is written with 1 again.
    * - Ring write during a switch
      - Queued as usual and applied when clk_core runs again. Once 4 writes wait,
        further writes get retry.

@@ -167,7 +167,9 @@ module siso_core_regs (
     wire switching = (switch_state != SWITCH_IDLE) | (mode != sel);
 
     assign ports_open = ports & (switch_state == SWITCH_IDLE);
-    assign hold = switch_state != SWITCH_IDLE;
+    // The lanes stay held until the ports reopen, so that a pass which needs no port
+    // (the first forward pass) does not run on while the neighbours still switch.
+    assign hold = (switch_state != SWITCH_IDLE) | ~ports;
 
     // STATUS
 

@@ -31,14 +31,8 @@ module cuprite_siso_tb;
   localparam logic [7:0] RESP_RETRY = 8'h02;
   localparam logic [7:0] RESP_BAD = 8'h03;
 
-  localparam int ST_IDLE = 0;
-  localparam int ST_RESET = 1;
-  localparam int ST_SWITCH = 2;
   localparam int ST_CLOCK_B = 3;
   localparam int ST_COMMIT = 4;
-  localparam int ST_PORTS = 5;
-  localparam int ST_FILL = 6;
-  localparam int ST_DECODE = 7;
 
   localparam int KIND_READ_ONLY = 0;
   localparam int KIND_CORE = 1;
@@ -208,6 +202,7 @@ module cuprite_siso_tb;
     end else begin
       $display("[%s] %s: %0d mismatches, first at %s", now(), test_name, errors, first_error);
       $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
     end
     $finish(0);
   endtask

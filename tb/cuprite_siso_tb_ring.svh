@@ -575,12 +575,10 @@
 
   // Programs a held codeword once the codeword ahead of it has been swapped in.
   bit agent_hold;
-  bit agent_busy;
   int agent_delay_words;                 // extra ext words to wait for, so the writes land mid-pass
 
   initial begin
     agent_hold = 0;
-    agent_busy = 0;
     agent_delay_words = 0;
     @(bench_go);
     forever begin
@@ -590,7 +588,6 @@
           int epoch;
           int target;
           epoch = core_reset_count;
-          agent_busy = 1;
           target = ext_total + ((feed_decode[index] > 0) ? agent_delay_words : 0);
           while (ext_total < target && epoch == core_reset_count)
             @(posedge clk_ring);
@@ -598,8 +595,7 @@
             program_config(feed_case[index], feed_codeword[index]);
           if (epoch == core_reset_count)
             feed_hold[index] = -1;
-          agent_busy = 0;
-          break;
+                break;
         end
     end
   end

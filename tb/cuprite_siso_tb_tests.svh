@@ -65,9 +65,9 @@
       rst_ring_n = 1'b1;
       #(random_below(20000) / 1000.0);
       rst_core_n = 1'b1;
-      end else begin
+    end else begin
       rst_core_n = 1'b1;
-        #(random_below(20000) / 1000.0);
+      #(random_below(20000) / 1000.0);
       rst_ring_n = 1'b1;
     end
     events_on = 1;
@@ -335,7 +335,7 @@
     open_ports();
     wait_feed(0, random_range(200, 3000));
     #(random_below(9000) / 1000.0);
-    note("core reset during fill, 700 ns");
+    note("core reset during fill, 800 ns");
     core_reset_and_recover(800.0 + random_below(50), retable, 2, 1);
 
     // minimum reset in a forward pass
