@@ -13,6 +13,8 @@ layout = laypnr -no_splash -threads $(THREADS) -log $(FLOW)/logs/$(or $(2),$(1))
 CHECK_THREADS := 4
 simulate = timeout 600 poppy sim --top $(1) -DFUNCTIONAL --threads $(CHECK_THREADS) $(2) > $(3) 2>&1
 simulate_netlist = $(call simulate,$(1),-nospecify $(2),$(3))
+# A bench whose files include others: top, include folders, sources and plusargs, log.
+simulate_bench = $(call simulate,$(1),$(addprefix -I,$(2)) $(3),$(4))
 
 # EQUIVALENCE
 # equivalence.tcl writes the reference and the job. The checker refuses a path through a symbolic
