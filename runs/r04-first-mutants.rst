@@ -32,5 +32,32 @@ Survivors over all modules::
 
 Survivors in control logic: apr_ready and cnt_ready terms of quiet, the ring
 queue's first-entry write, the lane-3 loop enable, and the reset of
-ext_first. Each needs a directed run, and the item stays in signoff/pending
-until the bench catches 26 of 30.
+ext_first.
+
+Directed checks were then added to the bench runs (commit after 34fd125):
+
+* eight back-to-back STATUS reads at the end of every run (STATUS bit 3
+  mirror),
+* a train of STATUS and APPLIED reads after every core reset (status request
+  not reset),
+* a scan capture phase at the start of ``default``, with scan_mode 1 and
+  scan_en 0, ring traffic, a fill and a switch on clk_scan (the A gate force
+  and the ring test mux),
+* the whole table of both ``ring`` codewords programmed with clk_a stopped, so
+  that the queue fills with four distinct writes (first queue entry),
+* a read in the first clk_ring cycle after a ring reset, which must go
+  unanswered (reset synchronizer bypass).
+
+================  ===========  ===========  ======
+Draw              Before       After        Bar
+================  ===========  ===========  ======
+All modules       23 of 30     27 of 30     26
+Control           14 of 20     16 of 20     14
+================  ===========  ===========  ======
+
+The survivors left change nothing at the ports in a zero-delay simulation:
+the quiet terms apply the select at most one cycle earlier while clk_core runs
+two more edges on the old side, the A-side enable chain restarts clk_core
+sooner during a core reset while every register behind the ports is held, the
+metric gate and the lane-3 loop enable only reload values that no output uses,
+and ``ext_first`` is not specified while ``ext_valid`` is low.

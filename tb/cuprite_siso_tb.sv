@@ -49,6 +49,7 @@ module cuprite_siso_tb;
   localparam int CLOCK_A = 0;
   localparam int CLOCK_B = 1;
   localparam int CLOCK_EITHER = 2;
+  localparam int CLOCK_SCAN = 3;
 
   // DUT PORTS
   logic clk_a;
@@ -128,7 +129,9 @@ module cuprite_siso_tb;
   event bench_go;                        // clocks and helper processes start
   bit hold_a;                            // stops clk_a low while set
   bit use_b;                             // clock the bench drives the core ports from
-  wire clk_tb = use_b ? clk_b : clk_a;
+  bit scan_phase;                        // scan capture: core and ring run on clk_scan
+  wire clk_tb = scan_phase ? clk_scan : use_b ? clk_b : clk_a;
+  wire clk_ring_tb = scan_phase ? clk_scan : clk_ring;
 
   // RESULTS
   int errors;
@@ -299,6 +302,7 @@ module cuprite_siso_tb;
     first_error = "";
     hold_a = 0;
     use_b = 0;
+    scan_phase = 0;
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
     scan_mode = 1'b0;

@@ -96,6 +96,7 @@
   // PORT EVENTS
   realtime last_rise_a;
   realtime last_rise_b;
+  realtime last_rise_scan;
   realtime last_event_time;
   realtime core_fall_time;
   real min_event_gap;
@@ -103,6 +104,7 @@
   bit events_on;
   int events_a;
   int events_b;
+  int events_scan;
 
   task automatic init_ports();
     flush_traffic();
@@ -131,6 +133,7 @@
     tc_latency_max = -1000000;
     last_rise_a = -1.0;
     last_rise_b = -1.0;
+    last_rise_scan = -1.0;
     last_event_time = -1.0;
     core_fall_time = -1.0;
     min_event_gap = 1.0e9;
@@ -138,6 +141,7 @@
     events_on = 0;
     events_a = 0;
     events_b = 0;
+    events_scan = 0;
   endtask
 
   // Forgets all traffic, as a core reset does.
@@ -630,22 +634,32 @@
   always @(posedge clk_b)
     last_rise_b = $realtime;
 
+  always @(posedge clk_scan)
+    last_rise_scan = $realtime;
+
   task automatic port_event(input realtime moment);
     bit on_a;
     bit on_b;
+    bit on_scan;
     if (moment - core_fall_time < EDGE_MATCH)
       return;
     on_a = (moment - last_rise_a) < EDGE_MATCH;
     on_b = (moment - last_rise_b) < EDGE_MATCH;
-    if (!on_a && !on_b)
+    on_scan = (moment - last_rise_scan) < EDGE_MATCH;
+    if (expect_clock == CLOCK_SCAN) begin
+      if (!on_scan)
+        error($sformatf("core port changed at %0.3f ns, on no rising edge of clk_scan in scan capture", moment));
+      else
+        events_scan++;
+    end else if (!on_a && !on_b)
       error($sformatf("core port changed at %0.3f ns, on no rising edge of clk_a or clk_b", moment));
     else if (expect_clock == CLOCK_A && !on_a)
       error($sformatf("core port changed on a clk_b edge at %0.3f ns while clock A should run", moment));
     else if (expect_clock == CLOCK_B && !on_b)
       error($sformatf("core port changed on a clk_a edge at %0.3f ns while clock B should run", moment));
-    if (on_a && !on_b)
+    if (expect_clock != CLOCK_SCAN && on_a && !on_b)
       events_a++;
-    if (on_b && !on_a)
+    if (expect_clock != CLOCK_SCAN && on_b && !on_a)
       events_b++;
     if (last_event_time >= 0.0 && moment - last_event_time > EDGE_MATCH) begin
       if (moment - last_event_time < min_event_gap)

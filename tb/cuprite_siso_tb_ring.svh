@@ -4,7 +4,7 @@
   logic ring_seen_start [0:255];
   bit ring_seen_core_low [0:255];        // rst_core_n low at the sample
   int ring_seen_resets [0:255];          // ring resets so far at the sample
-  bit snapshot_seen;                     // STATUS or APPLIED answered since the last ring reset
+  bit snapshot_seen;                     // STATUS or APPLIED answered since the last reset
   int ring_settled;                      // clk_ring edges since rst_ring_n rose
   int ring_position;
   bit ring_reading;
@@ -16,6 +16,8 @@
   int retry_seen;
   bit retry_expected;                    // queue may be full
   bit forward_reported;
+  bit status_pinned;                     // core reset and no write since that can change STATUS
+  realtime ring_fall_time;
 
   // PROGRAMMED REGISTER MODEL
   logic [7:0] shadow_table [16];
@@ -30,6 +32,8 @@
   int applied_floor;                     // last value read back
   int dropped_writes;
   int mode_model;
+  bit program_stopped;                   // program with clk_a stopped
+  bit program_held;
 
   task automatic init_ring();
     ring_cycle = 0;
@@ -46,6 +50,9 @@
     retry_expected = 0;
     forward_reported = 0;
     snapshot_seen = 0;
+    status_pinned = 0;
+    program_stopped = 0;
+    program_held = 0;
     dropped_writes = 0;
     reset_register_model();
   endtask
@@ -91,7 +98,7 @@
   // RING MONITOR
   // The node forwards each byte one clk_ring cycle later, so the byte driven for the edge just passed is
   // still on ring_in when ring_out is sampled.
-  always @(posedge clk_ring) begin
+  always @(posedge clk_ring_tb) begin
     logic reset_at_edge;
     reset_at_edge = rst_ring_n;
     #(RING_SAMPLE);
@@ -131,8 +138,6 @@
   end
 
   // Resets clear the outputs at once, judged just after each fall.
-  realtime ring_fall_time;
-
   always @(negedge rst_ring_n) begin
     #(0.5);
     if (checks_on && rst_ring_n === 1'b0 && (ring_out !== 8'h00 || ring_out_start !== 1'b0))
@@ -156,6 +161,8 @@
   localparam int OP_READ_DONE = 4;       // repeat a read until it is answered
   localparam int OP_CONFIRM = 5;         // poll APPLIED into its bounds
   localparam int OP_WAIT_STATUS = 6;     // poll STATUS until the masked bits match
+  localparam int OP_BURST = 7;           // back-to-back reads of one register
+  localparam int BURST_MOST = 16;
 
   int request_op;
   logic [6:0] request_address;
@@ -172,6 +179,9 @@
   logic [15:0] reply_value;
   logic [7:0] reply_response;
   bit reply_lost;
+  int burst_length;
+  logic [15:0] burst_value [BURST_MOST];
+  logic [7:0] burst_response [BURST_MOST];
 
   // message being sent
   int message_op;
@@ -206,9 +216,12 @@
   endtask
 
   // Reads: the snapshot is taken as byte 1 passes, one sample after the start.
-  task automatic judge_read(input int first, input int settled);
+  // core_epoch is the count of core resets when the message started, since a snapshot taken before a reset
+  // may be answered after it.
+  task automatic judge_read(input int first, input int settled, input int core_epoch);
     int kind;
     bit core_low;
+    bit same_core;
     if (reply_lost || reply_response === 8'h00) begin
       if (settled >= 2 && ring_seen_resets[(first + 3) % 256] == ring_seen_resets[(first - 1) % 256])
         error($sformatf("no answer to a read of register %h", request_address));
@@ -219,6 +232,7 @@
                       request_address));
     kind = register_kind(request_address);
     core_low = ring_seen_core_low[first % 256] && ring_seen_core_low[(first + 1) % 256];
+    same_core = core_epoch == core_reset_count;
     if (kind == KIND_READ_ONLY) begin
       if (reply_response === RESP_RETRY && (request_address == REG_STATUS || request_address == REG_APPLIED) &&
           !snapshot_seen && !core_low)
@@ -233,9 +247,16 @@
         error($sformatf("APPLIED %h while the core is in reset", reply_value));
       else if (request_address == REG_STATUS && reply_value[15:8] !== 8'h00)
         error($sformatf("STATUS unused bits read %h", reply_value));
+      else if (request_address == REG_STATUS && same_core && status_pinned && reply_value !== 16'h0001 &&
+               reply_value !== 16'h0003)
+        error($sformatf("STATUS %h after a core reset with the ports never opened, expected 0001", reply_value));
+      else if (request_address == REG_APPLIED && same_core && applied_high < 65536 && int'(reply_value) > applied_high)
+        error($sformatf("APPLIED %0d, but at most %0d writes can have landed", reply_value, applied_high));
       else if (request_address == REG_QUEUE && (reply_value[15:3] !== 13'd0 || reply_value[2:0] > 3'd4))
         error($sformatf("QUEUE read %h", reply_value));
-      if (reply_response === RESP_DONE && (request_address == REG_STATUS || request_address == REG_APPLIED))
+      // The node answers STATUS 0003 and APPLIED 0 for a core it sees in reset, and neither is a snapshot.
+      if (reply_response === RESP_DONE && ((request_address == REG_STATUS && reply_value[1] === 1'b0) ||
+                                           (request_address == REG_APPLIED && reply_value !== 16'h0000)))
         snapshot_seen = 1;
     end else begin
       if (reply_response !== RESP_BAD)
@@ -300,7 +321,7 @@
   endtask
 
   // idle bytes between messages
-  always @(posedge clk_ring) begin
+  always @(posedge clk_ring_tb) begin
     #(RING_DRIVE);
     if (!in_message)
       ring_idle();
@@ -310,6 +331,7 @@
   task automatic send_message();
     int first_sample;
     int ring_epoch;
+    int core_epoch;
     int settled;
     int start_sample;
     int length;
@@ -321,17 +343,18 @@
     end
     length = (message_op == OP_RAW) ? request_length : 4;
     in_message = 1;
-    @(posedge clk_ring);
+    @(posedge clk_ring_tb);
     #(RING_DRIVE);
     first_sample = ring_cycle + 1;
     ring_epoch = ring_reset_count;
+    core_epoch = core_reset_count;
     settled = ring_settled;
 
     // bytes on consecutive cycles, the sender's response byte is 00
     ring_in = request_byte[0];
     ring_in_start = 1'b1;
     for (int index = 1; index < length; index++) begin
-      @(posedge clk_ring);
+      @(posedge clk_ring_tb);
       #(RING_DRIVE);
       ring_in = (index < 3) ? request_byte[index] : 8'h00;
       ring_in_start = 1'b0;
@@ -344,7 +367,7 @@
     if (length == 4) begin
       start_sample = -1;
       for (int delay = 0; delay < 3; delay++) begin
-        @(posedge clk_ring);
+        @(posedge clk_ring_tb);
         #(RING_DRIVE);
         ring_idle();
         if (start_sample < 0 && ring_seen_start[(first_sample + delay) % 256] === 1'b1)
@@ -371,9 +394,62 @@
     request_address = message_address;
     request_value = message_value;
     if (message_op == OP_READ)
-      judge_read(first_sample, settled);
+      judge_read(first_sample, settled, core_epoch);
     else if (message_op == OP_WRITE)
       judge_write(first_sample, settled);
+  endtask
+
+  // Each read starts on the cycle after the previous one's byte 3, so the node sees an unbroken train of
+  // messages and every snapshot in the window is sampled.
+  task automatic send_burst();
+    int first_sample [BURST_MOST];
+    int settled [BURST_MOST];
+    int core_epoch [BURST_MOST];
+    int ring_epoch;
+
+    in_message = 1;
+    @(posedge clk_ring_tb);
+    #(RING_DRIVE);
+    ring_epoch = ring_reset_count;
+    for (int index = 0; index < burst_length; index++) begin
+      first_sample[index] = ring_cycle + 1;
+      settled[index] = ring_settled;
+      core_epoch[index] = core_reset_count;
+      ring_in = {1'b0, request_address};
+      ring_in_start = 1'b1;
+      for (int position = 1; position < 4; position++) begin
+        @(posedge clk_ring_tb);
+        #(RING_DRIVE);
+        ring_in = 8'h00;
+        ring_in_start = 1'b0;
+      end
+      @(posedge clk_ring_tb);
+      #(RING_DRIVE);
+    end
+    ring_idle();
+    @(posedge clk_ring_tb);
+    #(RING_DRIVE);
+    in_message = 0;
+
+    // judge every answer as a single read
+    message_address = request_address;
+    for (int index = 0; index < burst_length; index++) begin
+      int first;
+      first = first_sample[index];
+      reply_lost = ring_seen_start[first % 256] !== 1'b1 || ring_epoch != ring_reset_count ||
+                   ring_seen_resets[(first + 3) % 256] != ring_seen_resets[(first - 1) % 256];
+      for (int position = 0; position < 4; position++)
+        reply_byte[position] = reply_lost ? 8'hxx : ring_seen_byte[(first + position) % 256];
+      if (reply_lost)
+        ring_lost++;
+      else if (reply_byte[0] !== {1'b0, request_address})
+        error($sformatf("ring byte 0 %h came back as %h in a train of reads", {1'b0, request_address}, reply_byte[0]));
+      reply_value = {reply_byte[2], reply_byte[1]};
+      reply_response = reply_lost ? 8'hFF : reply_byte[3];
+      burst_value[index] = reply_value;
+      burst_response[index] = reply_response;
+      judge_read(first, settled[index], core_epoch[index]);
+    end
   endtask
 
   // Checks an APPLIED answer against the bounds; returns 1 once it settles inside them.
@@ -422,6 +498,11 @@
         message_address = (request_op == OP_CONFIRM) ? REG_APPLIED :
                           (request_op == OP_WAIT_STATUS) ? REG_STATUS : request_address;
         message_value = request_value;
+        if (request_op == OP_BURST) begin
+          burst_length = request_tries;
+          send_burst();
+          break;
+        end
         send_message();
 
         // what the answer means for the command
@@ -436,7 +517,7 @@
           end
           if (!finished)
             repeat (2)
-              @(posedge clk_ring);
+              @(posedge clk_ring_tb);
         end else if (reply_response !== RESP_DONE) begin
           unanswered++;
           if (unanswered == request_tries + 10) begin
@@ -475,8 +556,13 @@
   task automatic ring_command(input int op, input logic [6:0] address, input logic [15:0] value, input int length,
                               input logic [23:0] raw_bytes, input int tries, input logic [7:0] mask, input string where);
     while (ring_busy)
-      @(posedge clk_ring);
+      @(posedge clk_ring_tb);
     ring_busy = 1;
+    if ((op == OP_WRITE || op == OP_WRITE_DONE) && (address == REG_COMMIT || address == REG_MODE || address == REG_PORTS))
+      status_pinned = 0;
+    if (op == OP_RAW && raw_bytes[7] && (raw_bytes[6:0] == REG_COMMIT || raw_bytes[6:0] == REG_MODE ||
+                                         raw_bytes[6:0] == REG_PORTS))
+      status_pinned = 0;
     request_byte[0] = raw_bytes[7:0];
     request_byte[1] = raw_bytes[15:8];
     request_byte[2] = raw_bytes[23:16];
@@ -533,6 +619,27 @@
     value = reply_value;
   endtask
 
+  // Reads a register in a train of back-to-back messages; returns the number of answered reads.
+  task automatic read_burst(input logic [6:0] address, input int length, output int answered);
+    ring_command(OP_BURST, address, 16'h0000, 4, 24'd0, (length > BURST_MOST) ? BURST_MOST : length, 8'h00, "");
+    answered = 0;
+    for (int index = 0; index < burst_length; index++)
+      if (burst_response[index] === RESP_DONE)
+        answered++;
+  endtask
+
+  // A core that stands still must give the same STATUS in every snapshot.
+  task automatic check_status_steady(input logic [7:0] expected, input string where);
+    int answered;
+    read_burst(REG_STATUS, 8, answered);
+    if (answered == 0)
+      error($sformatf("%s: no STATUS read answered", where));
+    for (int index = 0; index < burst_length; index++)
+      if (burst_response[index] === RESP_DONE && burst_value[index] !== {8'h00, expected})
+        error($sformatf("%s: STATUS %h in read %0d of %0d, expected %h throughout", where, burst_value[index], index + 1,
+                        burst_length, expected));
+  endtask
+
   // PROGRAMMING
   function automatic bit config_matches_working(input int case_id, input int codeword);
     for (int entry = 0; entry < 16; entry++)
@@ -549,28 +656,56 @@
            cw_iterations[case_a][codeword_a] === cw_iterations[case_b][codeword_b];
   endfunction
 
+  // With program_stopped the writes start with clk_a stopped, so the queue fills with distinct writes and
+  // takes more as soon as the clock returns. Every write must still land once, in order.
+  task automatic program_write(input logic [6:0] address, input logic [15:0] value);
+    logic [7:0] response;
+    if (program_held) begin
+      ring_write(address, value, response);
+      if (response === RESP_DONE)
+        return;
+      hold_a = 0;
+      program_held = 0;
+    end
+    write_until_done(address, value);
+  endtask
+
   // Writes the shadow copies that differ and commits them; the next bank swap loads them.
   task automatic program_config(input int case_id, input int codeword);
     int epoch;
+    bit stopped;
     epoch = core_reset_count;
     if (commit_pending())
       fatal("configuration programmed while a COMMIT is still pending");
     if (config_matches_working(case_id, codeword))
       return;
+    stopped = program_stopped && !scan_phase && mode_model == CLOCK_A;
+    if (stopped) begin
+      hold_a = 1;
+      program_held = 1;
+      retry_expected = 1;
+      #(2.0 * period_a);
+    end
     for (int entry = 0; entry < 16; entry++)
       if (shadow_table[entry] !== cw_table[case_id][codeword][entry]) begin
-        write_until_done(REG_TABLE + 7'(entry), {{8{cw_table[case_id][codeword][entry][7]}}, cw_table[case_id][codeword][entry]});
+        program_write(REG_TABLE + 7'(entry), {{8{cw_table[case_id][codeword][entry][7]}}, cw_table[case_id][codeword][entry]});
         if (epoch != core_reset_count)
-          return;
+          break;
       end
-    if (shadow_gains !== cw_gains[case_id][codeword])
-      write_until_done(REG_GAINS, cw_gains[case_id][codeword]);
-    if (shadow_iterations !== cw_iterations[case_id][codeword])
-      write_until_done(REG_ITERATIONS, cw_iterations[case_id][codeword]);
-    if (epoch != core_reset_count)
-      return;
-    write_until_done(REG_COMMIT, 16'h0001);
-    confirm_applied($sformatf("programming %s codeword %0d", case_name[case_id], codeword));
+    if (epoch == core_reset_count && shadow_gains !== cw_gains[case_id][codeword])
+      program_write(REG_GAINS, cw_gains[case_id][codeword]);
+    if (epoch == core_reset_count && shadow_iterations !== cw_iterations[case_id][codeword])
+      program_write(REG_ITERATIONS, cw_iterations[case_id][codeword]);
+    if (epoch == core_reset_count)
+      program_write(REG_COMMIT, 16'h0001);
+    if (stopped) begin
+      hold_a = 0;
+      program_held = 0;
+    end
+    if (epoch == core_reset_count)
+      confirm_applied($sformatf("programming %s codeword %0d", case_name[case_id], codeword));
+    if (stopped)
+      retry_expected = 0;
   endtask
 
   // Programs a held codeword once the codeword ahead of it has been swapped in.
@@ -582,7 +717,7 @@
     agent_delay_words = 0;
     @(bench_go);
     forever begin
-      @(posedge clk_ring);
+      @(posedge clk_ring_tb);
       for (int index = feed_head; index < feed_tail; index++)
         if (!agent_hold && feed_program[index] && feed_hold[index] >= 0 && swaps_seen >= feed_decode[index]) begin
           int epoch;
@@ -590,7 +725,7 @@
           epoch = core_reset_count;
           target = ext_total + ((feed_decode[index] > 0) ? agent_delay_words : 0);
           while (ext_total < target && epoch == core_reset_count)
-            @(posedge clk_ring);
+            @(posedge clk_ring_tb);
           if (epoch == core_reset_count)
             program_config(feed_case[index], feed_codeword[index]);
           if (epoch == core_reset_count)

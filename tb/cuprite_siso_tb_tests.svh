@@ -6,6 +6,7 @@
   task automatic on_core_reset();
     flush_traffic();
     reset_register_model();
+    status_pinned = 1;
     ports_closed_expected = 1;
     closed_reported = 0;
     withdraw_ok = 1;
@@ -20,17 +21,22 @@
     core_fall_time = $realtime;
     rst_core_n = 1'b0;
     core_reset_count++;
+    snapshot_seen = 0;
     on_core_reset();
     #(width);
     rst_core_n = 1'b1;
   endtask
 
-  task automatic pulse_ring_reset(input real width);
+  task automatic ring_reset_low();
     ring_fall_time = $realtime;
     rst_ring_n = 1'b0;
     ring_reset_count++;
     snapshot_seen = 0;
     applied_low = applied_floor;
+  endtask
+
+  task automatic pulse_ring_reset(input real width);
+    ring_reset_low();
     #(width);
     rst_ring_n = 1'b1;
   endtask
@@ -108,7 +114,7 @@
     closed_reported = 0;
     write_until_done(REG_PORTS, 16'h0001);
     withdraw_ok = 0;
-    expect_clock = mode_model;
+    expect_clock = scan_phase ? CLOCK_SCAN : mode_model;
   endtask
 
   task automatic wait_decoded(input int count, input string where);
@@ -116,7 +122,7 @@
     deadline = $realtime + 300000.0 * (count - decoded_count() + 1) *
                (1.0 + (cnt_gap_percent + apr_gap_percent + ext_stall_percent) / 20.0);
     while (decoded_count() < count) begin
-      @(posedge clk_ring);
+      @(posedge clk_ring_tb);
       if ($realtime > deadline)
         fatal($sformatf("%s: %0d codewords decoded, waiting for %0d", where, decoded_count(), count));
     end
@@ -126,7 +132,7 @@
     realtime deadline;
     deadline = $realtime + 200000.0;
     while (feed_taken[index] < words) begin
-      @(posedge clk_ring);
+      @(posedge clk_ring_tb);
       if ($realtime > deadline)
         fatal($sformatf("feed item %0d stuck at %0d words", index, feed_taken[index]));
     end
@@ -178,7 +184,10 @@
   task automatic core_reset_and_recover(input real width, input int case_id, input int count, input bit inside_checks);
     logic [15:0] value;
     logic [7:0] response;
+    int answered;
+    bit reads_first;
     agent_hold = 1;
+    reads_first = random_percent(50);
     fork
       pulse_core_reset(width);
       begin
@@ -187,15 +196,21 @@
         apr_junk = 1;
         if (inside_checks) begin
           repeat (3)
-            @(posedge clk_ring);
+            @(posedge clk_ring_tb);
           ring_read(REG_STATUS, value, response);
           ring_read(REG_APPLIED, value, response);
           ring_write(REG_TABLE, {8'hFF, default_table[0]}, response);
         end
       end
     join
+
+    // A train of STATUS reads right after the release catches a snapshot left from before the reset.
+    if (reads_first)
+      read_burst(REG_STATUS, 8, answered);
     ring_write(REG_TABLE, {8'hFF, default_table[0]}, response);
-    note($sformatf("write in the first ring cycle after core reset answered %h", response));
+    note($sformatf("write in the first free ring cycle after core reset answered %h", response));
+    if (!reads_first)
+      read_burst(REG_STATUS, 8, answered);
     wait_core_cycles(40);
     wait_status(8'h2F, 8'h01, 20, "after core reset", value);
     confirm_applied("after core reset");
@@ -253,6 +268,70 @@
     note($sformatf("%s: clock %s selected, ports open", where, use_b ? "B" : "A"));
   endtask
 
+  // SCAN CAPTURE
+  // scan_mode only changes while both resets are asserted, because the test muxes switch the clock roots
+  // with no regard to phase. In scan_mode every reset acts straight from its port.
+  task automatic both_resets_low();
+    events_on = 0;
+    core_fall_time = $realtime;
+    ring_fall_time = $realtime;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    core_reset_count++;
+    ring_reset_count++;
+    snapshot_seen = 0;
+    on_core_reset();
+    #(RESET_MIN);
+  endtask
+
+  task automatic set_scan_mode(input bit value);
+    both_resets_low();
+    scan_mode = value;
+    scan_phase = value;
+    expect_clock = value ? CLOCK_SCAN : CLOCK_A;
+    #(RESET_MIN);
+    @(negedge clk_scan);
+    #(random_below(8000) / 1000.0);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    events_on = 1;
+    wait_ring_ready();
+  endtask
+
+  // The node and the core run on clk_scan through the test muxes, whatever clk_ring, clk_a and MODE do.
+  task automatic scan_capture(input int case_id);
+    int index;
+    logic [15:0] value;
+    note("scan capture");
+    set_scan_mode(1);
+    wait_status(8'hFF, 8'h01, 20, "scan capture after reset", value);
+    confirm_applied("scan capture after reset");
+
+    // a short fill moves on clk_scan edges
+    add_feed(FEED_CODEWORD, case_id, 0, 60, 1, -1, 0, index);
+    open_ports();
+    wait_feed(index, 60);
+    wait_status(8'h60, 8'h60, 20, "scan capture fill", value);
+
+    // MODE 1 leaves clk_core on clk_scan, so the switch completes and later writes land
+    idle_ports = 1;
+    withdraw_ok = 1;
+    write_until_done(REG_MODE, 16'h0001);
+    wait_status(8'h27, 8'h01, 40, "scan capture MODE 1", value);
+    ports_closed_expected = 1;
+    closed_reported = 0;
+    confirm_applied("scan capture MODE 1");
+    idle_ports = 0;
+    add_feed(FEED_CODEWORD, case_id, 0, 40, 1, -1, 0, index);
+    open_ports();
+    wait_feed(index, 40);
+    wait_status(8'h64, 8'h60, 20, "scan capture after MODE 1", value);
+    if (events_scan == 0)
+      error("no core port event on a clk_scan edge in scan capture");
+    note($sformatf("scan capture: %0d port events on clk_scan", events_scan));
+    set_scan_mode(0);
+  endtask
+
   // END OF RUN
   task automatic final_checks();
     logic [15:0] value;
@@ -268,6 +347,7 @@
     expected[ST_CLOCK_B] = (mode_model == CLOCK_B);
     expected[ST_COMMIT] = commit_pending();
     wait_status(8'hFF, expected, 20, "end of run", value);
+    check_status_steady(expected, "end of run");
     read_register(REG_QUEUE, value);
     if (value !== 16'h0000)
       error($sformatf("QUEUE %h at the end of the run", value));
@@ -423,7 +503,7 @@
     fork
       ring_message({1'b0, REG_STATUS}, 8'h00, 8'h00, 4, response, lost);
       begin
-        @(posedge clk_ring);
+        @(posedge clk_ring_tb);
         #(RING_DRIVE + 40.0 + random_below(80));
         pulse_ring_reset(RESET_MIN);
       end
@@ -431,7 +511,7 @@
     fork
       ring_write(REG_PORTS, 16'h0001, response);
       begin
-        @(posedge clk_ring);
+        @(posedge clk_ring_tb);
         #(RING_DRIVE + 40.0 + random_below(100));
         pulse_ring_reset(RESET_MIN);
       end
@@ -440,6 +520,25 @@
     confirm_applied("ring reset during messages");
     wait_status(8'h2E, 8'h20, 20, "after ring reset during messages", value);
 
+    // A read whose byte 0 passes at the first clk_ring edge after release finds the node still in reset.
+    agent_hold = 1;
+    while (ring_busy)
+      @(posedge clk_ring_tb);
+    ring_reset_low();
+    #(RESET_MIN);
+    @(posedge clk_ring_tb);
+    fork
+      ring_read(REG_ID, value, response);
+      begin
+        @(posedge clk_ring_tb);
+        #(RING_DRIVE + 3.0 + random_below(30000) / 1000.0);
+        rst_ring_n = 1'b1;
+      end
+    join
+    agent_hold = 0;
+    wait_ring_ready();
+    confirm_applied("read at the release of a ring reset");
+
     wait_decoded(2, "reset_ring");
     final_checks();
   endtask
@@ -447,6 +546,7 @@
   task automatic test_reset_both();
     int standard;
     int workload;
+    int answered;
     logic [15:0] value;
     logic [7:0] response;
     real stagger;
@@ -488,6 +588,7 @@
           apr_junk = 1;
         end
       join
+      read_burst(REG_STATUS, 6, answered);
       wait_ring_ready();
       wait_status(8'h3F, 8'h01, 20, "after both resets", value);
       confirm_applied("after both resets");
@@ -509,6 +610,7 @@
     startup();
     retable = find_case("retable");
     ring_idle_random = 1;
+    program_stopped = 1;
 
     // registers after reset
     wait_status(8'hFF, 8'h01, 20, "after reset", value);
@@ -547,7 +649,7 @@
     wait_ext(0, 1, 1);
     wait_status(8'h80, 8'h80, 10, "while decoding", value);
     while (feed_hold[item] >= 0)
-      @(posedge clk_ring);
+      @(posedge clk_ring_tb);
     note($sformatf("codeword 1 programmed during codeword 0, ext word %0d", ext_total));
     wait_status(8'h10, 8'h10, 10, "COMMIT pending", value);
 
@@ -652,6 +754,7 @@
   task automatic switch_point(input int kind, input real offset);
     logic [15:0] value;
     logic [7:0] response;
+    int answered;
     int target;
     int applied_before;
     int old_mode;
@@ -666,7 +769,7 @@
     fork
       ring_write(REG_MODE, 16'(target), response);
       begin
-        @(posedge clk_ring);
+        @(posedge clk_ring_tb);
         #(RING_DRIVE + offset);
         case (kind)
           0: pulse_core_reset(RESET_MIN);
@@ -679,6 +782,7 @@
         endcase
       end
     join
+    read_burst(REG_STATUS, 8, answered);
     wait_ring_ready();
     if (kind != 1) begin
       if (feed_head == feed_tail)
@@ -768,6 +872,7 @@
     logic [15:0] value;
     startup();
     standard = find_case("default");
+    scan_capture(standard);
 
     // reset values, then a codeword with nothing programmed but PORTS
     wait_status(8'hFF, 8'h01, 20, "after reset", value);
