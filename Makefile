@@ -1,4 +1,5 @@
 include tools/tools.mk
+.DEFAULT_GOAL := place
 
 DESIGN := cuprite_siso
 FLOW ?= build/flow
@@ -9,12 +10,15 @@ PLACED_DEF := $(FLOW)/$(DESIGN).placed.def
 LAYOUT_COMMON := flow/settings.tcl flow/read_design.tcl tools/tools.mk
 export FLOW_BUILD := $(FLOW)
 
-.PHONY: synth floorplan place timing picture early check-floorplan scan-sim xprop xprop-netlist equiv FORCE
+.PHONY: synth floorplan place route gds views routed-picture timing picture early check-floorplan check-route check-clocks scan-sim xprop xprop-netlist equiv FORCE
 .SECONDARY:
 
 synth: $(NETLIST)
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/6_placed.odb
+route: $(FLOW)/$(DESIGN).def
+gds: $(FLOW)/$(DESIGN).gds
+routed-picture: $(FLOW)/routed.png
 timing: $(MODES:%=$(FLOW)/reports/%.summary)
 	@cat $^
 picture: $(FLOW)/placement.png
@@ -73,6 +77,93 @@ $(FLOW)/stamps/timing_%: $(FLOW)/6_placed.odb flow/timing.tcl constraints/%.sdc 
 $(FLOW)/reports/%.summary: $(FLOW)/stamps/timing_%
 	MODE=$* $(call layout,timing,timing_$*)
 
+# CLOCK TREE AND ROUTING
+# From the tree on, every stage times the three sign-off modes at the slow and fast corners.
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/read_scenes.tcl flow/corners.tcl flow/timing_summary.tcl constraints/clock_unit.tcl \
+	constraints/func_a.sdc constraints/func_b.sdc constraints/scan_shift.sdc
+FINAL_DEF := $(FLOW)/$(DESIGN).def
+
+$(FLOW)/stamps/clock_tree: $(FLOW)/6_placed.odb flow/clock_tree.tcl flow/clock_network.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+$(FLOW)/7_clock_tree.odb: $(FLOW)/stamps/clock_tree
+	$(call layout,clock_tree)
+
+$(FLOW)/stamps/clock_repair: $(FLOW)/7_clock_tree.odb flow/clock_repair.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+$(FLOW)/8_repaired.odb: $(FLOW)/stamps/clock_repair
+	$(call layout,clock_repair)
+
+$(FLOW)/stamps/global_route: $(FLOW)/8_repaired.odb flow/global_route.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+$(FLOW)/9_global_route.odb: $(FLOW)/stamps/global_route
+	$(call layout,global_route)
+
+$(FLOW)/stamps/detail_route: $(FLOW)/9_global_route.odb flow/detail_route.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+$(FLOW)/10_routed.odb: $(FLOW)/stamps/detail_route
+	$(call layout,detail_route)
+
+$(FLOW)/stamps/final: $(FLOW)/10_routed.odb flow/final.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+$(FINAL_DEF): $(FLOW)/stamps/final
+	$(call layout,final)
+$(FLOW)/$(DESIGN).v $(FLOW)/$(DESIGN).spef $(FLOW)/reports/final.summary: $(FINAL_DEF) ;
+
+# GDS
+# KLayout streams the routed DEF and merges the layouts of the kit's cells and SRAMs.
+GDS := $(FLOW)/$(DESIGN).gds
+$(FLOW)/stamps/gds: $(FINAL_DEF) flow/merge_gds.py FORCE
+	$(stamp)
+$(GDS): $(FLOW)/stamps/gds
+	klayout -zz -r flow/merge_gds.py -rd def=$(FINAL_DEF) -rd output=$@ > $(FLOW)/logs/gds.log 2>&1
+
+# HAND-OFF VIEWS
+# Each timing model comes from a session with one corner, since several corners mix their delays.
+VIEWS := $(FLOW)/views
+VIEW_MODES := func_a func_b
+VIEW_CORNERS := slow typ fast
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.lib)) \
+	$(foreach mode,$(VIEW_MODES) scan_shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).lef: $(FLOW)/stamps/final flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=lef $(call layout,views,view_lef)
+$(VIEWS)/$(DESIGN)_%.lib: $(FLOW)/stamps/final flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=liberty TARGET=$* $(call layout,views,view_$*)
+$(VIEWS)/$(DESIGN)_%.sdc: $(FLOW)/stamps/final flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=sdc TARGET=$* $(call layout,views,view_$*_sdc)
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).%: $(FLOW)/$(DESIGN).%
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/$(DESIGN).gds: $(GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ROUTED PICTURE
+$(FLOW)/routed.png: $(FLOW)/stamps/final flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > $(FLOW)/logs/routed_picture.log 2>&1
+
+# ROUTE AND CLOCK CHECKS
+# check-route fails on router markers, unrouted nets, illegal macros, open supplies and negative slack,
+# except what signoff/pending lists. check-clocks runs both clock scripts at each corner, mode A first,
+# since mode B is compared with it.
+check-route: $(FINAL_DEF)
+	openroad -no_splash -exit scripts/check_route.tcl
+
+CLOCK_CORNERS := slow typ fast
+check-clocks: $(FINAL_DEF)
+	@mkdir -p $(FLOW)/reports/clocks
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in func_a func_b; do \
+	    for script in insertion_delay clock_slew; do \
+	        log=$(FLOW)/reports/clocks/$${script}_$${mode}_$$corner.log; \
+	        MODE=$$mode CORNER=$$corner openroad -no_splash -exit scripts/$$script.tcl > $$log 2>&1 || status=1; \
+	        grep -E '(PASS|FAIL)  ' $$log || { echo "$$script $$mode $$corner FAIL: no result, see $$log"; status=1; }; \
+	    done; done; done; exit $$status
+
 # PICTURE
 $(FLOW)/stamps/picture: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl FORCE
 	$(stamp)
@@ -88,7 +179,7 @@ check-floorplan: $(PLACED_DEF)
 
 # NETLIST CHECKS
 # LAST_NETLIST is the last netlist that the flow has written. Each check prints one result line.
-LAST_NETLIST ?= $(FLOW)/$(DESIGN).placed.v
+LAST_NETLIST ?= $(FLOW)/$(DESIGN).v
 SCAN_CHAINS ?= $(FLOW)/scan_chains.txt
 VERIFY ?= build/verify
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -135,3 +226,62 @@ equiv: $(LAST_NETLIST)
 	@$(call equivalence_setup,$(VERIFY)/equivalence,$(RTL)) || { echo "EQUIVALENCE FAIL: no reference, see $(VERIFY)/equivalence/reference.log"; exit 1; }
 	@tclsh scripts/remove_output.tcl $(LAST_NETLIST) scan_out $(VERIFY)/equivalence/inputs/netlist.v
 	@$(call equivalence_check,$(VERIFY)/equivalence)
+
+# MODEL
+.PHONY: model-check unit-lane unit-clocks unit-ring unit bench bench-sim signoff-function ci
+model-check:
+	@mkdir -p build
+	python3 model/selfcheck.py > build/model-selfcheck.log 2>&1 || { tail -20 build/model-selfcheck.log; exit 1; }
+	@tail -1 build/model-selfcheck.log
+	python3 model/gen_cases.py --check
+
+# UNIT BENCHES
+# Verilator builds each unit bench with the kit's cell models, which it reads as they are.
+UNIT := build/unit
+CELL_SOURCES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+VERILATE := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY
+
+unit-lane:
+	@mkdir -p $(UNIT)
+	python3 tests/unit/gen_lane_vectors.py --out $(UNIT)/lane_vectors > $(UNIT)/lane_vectors.log
+	$(VERILATE) --top-module lane_tb -Mdir $(UNIT)/lane -o lane_tb -f tests/unit/lane.f > $(UNIT)/lane_build.log 2>&1
+	$(UNIT)/lane/lane_tb +vectors=$(UNIT)/lane_vectors > $(UNIT)/lane.log 2>&1 || { tail -20 $(UNIT)/lane.log; exit 1; }
+	@grep -m 1 "PASS" $(UNIT)/lane.log
+
+unit-clocks unit-ring: unit-%:
+	@mkdir -p $(UNIT)
+	$(VERILATE) --top-module $*_tb -Mdir $(UNIT)/$* -o $*_tb -f tests/unit/$*.f $(CELL_SOURCES) > $(UNIT)/$*_build.log 2>&1
+	for seed in 1 2 3; do $(UNIT)/$*/$*_tb +seed=$$seed > $(UNIT)/$*_$$seed.log 2>&1 || { tail -20 $(UNIT)/$*_$$seed.log; exit 1; }; done
+	@grep -h -m 1 "PASS" $(UNIT)/$*_1.log
+
+unit: unit-lane unit-clocks unit-ring
+
+# SIGN-OFF FUNCTION CHECKS
+# Each sign-off call gets its own folder because a run empties the one it writes.
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/bench
+
+signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# BENCH IN THE SIMULATOR
+# The runs of design.json, each with the first clock's period appended as sign-off appends it. A run
+# passes when it exits 0 and its last BENCH line is BENCH PASS.
+BENCH_SIM := build/bench_sim
+BENCH_SOURCES = tb/cuprite_siso_tb.sv $(RTL) $(SRAM_MODELS) $(CELL_SOURCES)
+
+bench-sim:
+	@mkdir -p $(BENCH_SIM)
+	@python3 -c 'import json; design = json.load(open("design.json")); print(design["clocks"][0]["period_ns"]); print(*design["bench"]["plusargs"], sep="\n")' > $(BENCH_SIM)/runs.txt
+	@{ read -r period; count=0; failed=""; \
+	while read -r plusargs; do \
+	    count=$$((count + 1)); name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); log="$(BENCH_SIM)/$$name.log"; \
+	    $(call simulate_bench,cuprite_siso_tb,tb,$(BENCH_SOURCES) $$plusargs +period_ns=$$period,"$$log"); status=$$?; \
+	    if [ $$status -ne 0 ] || [ "$$(grep '^BENCH ' "$$log" | tail -n 1)" != "BENCH PASS" ]; then failed="$$failed $$name"; fi; \
+	done; \
+	if [ -z "$$failed" ] && [ $$count -gt 0 ]; then echo "BENCH-SIM PASS: $$count runs in the simulator, logs in $(BENCH_SIM)"; \
+	else echo "BENCH-SIM FAIL:$$failed (of $$count runs, logs in $(BENCH_SIM))"; exit 1; fi; } < $(BENCH_SIM)/runs.txt
+
+# CI
+ci:
+	bash scripts/ci.sh

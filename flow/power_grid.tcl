@@ -16,11 +16,13 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {Metal5 TopMetal1}
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 # Each Metal5 strap lies on a rail of its own net, so no rail under it loses its vias to TopMetal1.
+# A via stack that ran the whole length of a rail would wall off Metal2 and Metal4, so each rail under a
+# Metal5 strap gets one short stack and is fed along its length through TopMetal1.
 set row_height 3.78
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch \
     -offset [expr {4 * $row_height - $strap_width / 2}] -spacing [expr {5 * $row_height - $strap_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -69,3 +69,38 @@ set macro_strap_pitch 25.2
 # PLACEMENT
 set place_density 0.68
 set place_seed 1
+
+# CORNERS
+# Each corner names the endings of its standard-cell and SRAM Liberty files, because the SRAMs'
+# fast corner is characterized at -55 C.
+set corner_cells {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set corner_srams {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set repair_corners {slow fast}
+set signoff_modes {func_a func_b scan_shift}
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8                ;# the Liberty fanout limit holds on clock nets too
+set clock_max_skew 0.15
+set clock_sink_slew 0.15                ;# slow corner, aims register clock pins at typical under 150 ps
+set clock_trunk_rule clock_trunk
+set clock_trunk_layers Metal4-Metal5
+set clock_trunk_length 150.0            ;# a clock net this long that reaches no sink is trunk
+set capture_lag_cell sg13g2_buf_2
+set side_buffer sg13g2_buf_2
+set capture_lag 0.2
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.1                     ;# SRAM input hold at the slow corner needs it
+set routed_hold_margin 0.15             ;# extraction takes about 0.07 ns off the estimate of global routes
+set signoff_hold_margin 0.2             ;# kept on extracted wires for the RC corners of sign-off
+
+# ROUTING
+# Metal4 keeps every track, because upright wires through the 20 um gaps between SRAMs need it.
+set layer_adjustments {Metal1 0.3 Metal2 0.15 Metal3 0.15 Metal4 0.0 Metal5 0.05}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

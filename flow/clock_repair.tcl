@@ -1,0 +1,33 @@
+source flow/settings.tcl
+source flow/timing_summary.tcl
+# Port budgets now count from the tree's mean arrival, so the constraints are read with the tree built.
+set ::clock_tree_built 1
+set stage_input $build_dir/7_clock_tree.odb
+set scene_modes $signoff_modes
+set scene_corners $repair_corners
+source flow/read_scenes.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+
+estimate_parasitics -placement
+timing_summary TREE
+
+# PORTS
+# Every port that switches gets a buffer of its own, so the outside load and driver see one cell.
+buffer_ports -inputs -outputs
+# The scan clock is left out as a clock input, though in the functional modes it only feeds the test muxes.
+set scan_clock [[[ord::get_db_block] findBTerm clk_scan] getNet]
+if {[llength [$scan_clock getITerms]] > 1 || ![string match sg13g2_buf_* [[[[lindex [$scan_clock getITerms] 0] getInst] getMaster] getName]]} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$scan_clock getName] -buffer_name clk_scan_buffer -net_name clk_scan_buffered
+}
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+timing_summary REPAIRED
+report_design_area
+write_db $build_dir/8_repaired.odb

@@ -1,0 +1,28 @@
+source flow/settings.tcl
+source flow/corners.tcl
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/$design.def"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/$design.spef"}]
+set result_dir $report_dir/clocks
+file mkdir $result_dir
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach library [corner_libraries $corner] { read_liberty $library }
+read_def $def
+read_spef $spef
+
+# Port budgets follow the built tree, as at sign-off.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+set failures 0
+proc judge {name passed text} {
+    puts [format "%-10s %-6s %-5s %s  %s" $name $::mode $::corner [expr {$passed ? "PASS" : "FAIL"}] $text]
+    if {!$passed} { incr ::failures }
+}
+proc limit {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
