@@ -1,10 +1,11 @@
-include = "signoff/cuprite_siso.limits.toml"
+include = ["signoff/cuprite_siso.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/flow/synth/cuprite_siso.v"
-def = "build/flow/cuprite_siso.placed.def"
+def = "build/flow/cuprite_siso.def"
+gds = "build/flow/cuprite_siso.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -33,3 +34,54 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold scan data for half a cycle where a chain passes from one clock tree to another"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clocks.u_rst_core_a.stage", "u_clocks.u_rst_core_b.stage", "u_clocks.u_rst_core_core.stage", "u_clocks.u_rst_core_ring.stage"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in each domain it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_clocks.u_rst_ring_core.stage", "u_clocks.u_rst_ring_ring.stage"]
+reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer in the ring and core domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.write_request", "u_ring.status_ack", "u_ring_core.write_ack", "u_ring_core.status_request"]
+reason = "toggle handshakes between the ring and the core, each through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_enable_a.stage[1]", "u_clocks.u_enable_b.stage[1]"]
+gated_by = ["u_regs.sel"]
+reason = "each side's clock enable reaches the other side's falling-edge chain of the glitch-free mux, gated by the select"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_addr", "u_ring.write_data"]
+to = ["u_ring_core.wr_addr", "u_ring_core.wr_data"]
+reason = "the write address and data are held from before the request toggles until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.status_data"]
+to = ["u_ring.mirror_applied", "u_ring.mirror_status"]
+reason = "the status snapshot is held from before the request toggles until the acknowledge returns"
+
+# The far side's chain takes the select together with the near side's enable. The select changes only
+# when no switch is in progress and the far chain acts on it only after the near enable has fallen,
+# which the clock unit's own bench checks over 1,200 switches at random phases.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.sel"]
+to = ["u_clocks.u_enable_a.stage", "u_clocks.u_enable_b.stage"]
+reason = "glitch-free mux select into the far side's enable chain, combined with the near side's enable; checked by the clock unit bench"
