@@ -211,7 +211,7 @@ Second review
        ``ext_last`` marks the last iteration's extrinsic words, which get no a
        priori pass back.
      - workload, default, noisy, lane check
-     - Fixed in the specification
+     - Fixed, covering runs pass
    * - 2
      - A core reset in mode B reopens the ports on clk_a while the neighbours
        still run on clk_b. A commanded switch leaves the same gap.
@@ -220,7 +220,7 @@ Second review
        until a PORTS write opens them. The controller sends it once both
        neighbours run on the selected clock.
      - reset_core in mode B, switch, switch_resets
-     - Fixed in the specification
+     - Fixed, covering runs pass
    * - 3
      - A ring reset during or just after a core write can corrupt a core
        register, the mode included. The core may capture a partly cleared
@@ -231,7 +231,7 @@ Second review
        than the synchronized ring reset, which masks it.
      - reset_ring (reset at each cycle of a core write), reset_both, ring unit
        check
-     - Fixed in the specification
+     - Fixed, covering runs pass
    * - 4
      - A bank swap during programming loads a half-written slot LLR table. Its
        16 entries take at least 16 ring messages.
@@ -239,7 +239,7 @@ Second review
      - COMMIT. The swap loads the shadow copies only if COMMIT is set, and
        clears it. Shadow writes while it is set are dropped and not counted.
      - ring (programming across a swap, with and without COMMIT)
-     - Fixed in the specification
+     - Fixed, covering runs pass
    * - 5
      - A switch requested during a backward pass can wait for ever on an
        extrinsic word, with ``ext_valid`` high and ``ext_ready`` held low by an
@@ -250,7 +250,7 @@ Second review
        again after the switch.
      - switch (request with ``ext_ready`` low and a word offered),
        switch_resets
-     - Fixed in the specification
+     - Fixed, covering runs pass
    * - 6
      - Scan capture between the ring and core clock trees is never checked for
        hold. scan_shift holds scan_en at 1, and the functional modes false-path
@@ -258,5 +258,6 @@ Second review
      - Serious
      - An added timing check with scan_mode 1 and scan_en 0, in which every
        crossing is timed for hold on clk_scan and repaired with delay cells.
-     - Capture check on the routed layout
-     - Not built yet
+     - Capture check (``constraints/scan_capture.sdc``) in placed timing
+     - Constraints built and timed at placement with ideal clocks; not yet
+       timed on the routed layout
