@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PENDING
-# A row of signoff/pending is NAME:CHECK or NAME:CHECK:ITEM and a reason, with * allowed in NAME and ITEM.
+# A row of signoff/pending is NAME:CHECK or NAME:CHECK:ITEM and a reason, with * allowed in NAME and ITEM,
+# or route.CHECK.ITEM for an item that only this script judges.
 # A missing file lists nothing.
 set pending {}
 if {[file exists $pending_file]} {
@@ -19,6 +20,11 @@ if {[file exists $pending_file]} {
     while {[gets $stream line] >= 0} {
         if {[regexp {^\s*(#|$)} $line]} continue
         if {![regexp {^(\S+)\s+\S} $line -> key]} { error "$pending_file: no key and reason in '$line'" }
+        # A key without a colon is this script's own: route.CHECK.ITEM, which sign-off does not read.
+        if {[regexp {^route\.([^.:]+)\.(\S+)$} $key -> check item]} {
+            lappend pending [list $check $item]
+            continue
+        }
         lassign [split $key :] name check item
         if {[string match $name $design]} { lappend pending [list $check [expr {$item eq "" ? "*" : $item}]] }
     }
