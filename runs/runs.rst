@@ -14,4 +14,5 @@ r01   7b5e796     synthesis    -1.05 (est.)    -148.9    n/a      n/a       n/a 
 r02   7b5e796     placement    -3.086          -95.1     -0.560   n/a       n/a    876,340      `r02 <r02-first-placement.rst>`_
 r03   ad0f029     placement    +0.250          0.0       -0.542   n/a       n/a    877,214      `r03 <r03-table-load.rst>`_
 r04   8ca7f5c     function     n/a             n/a       n/a      n/a       n/a    n/a          `r04 <r04-first-mutants.rst>`_
+r05   56852f4     route        +0.649          0.0       +0.200   1 edge    0      876,657      `r05 <r05-first-route.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
