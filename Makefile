@@ -10,7 +10,7 @@ PLACED_DEF := $(FLOW)/$(DESIGN).placed.def
 LAYOUT_COMMON := flow/settings.tcl flow/read_design.tcl tools/tools.mk
 export FLOW_BUILD := $(FLOW)
 
-.PHONY: synth floorplan place route gds views routed-picture timing picture early check-floorplan check-route check-clocks scan-sim xprop xprop-netlist equiv FORCE
+.PHONY: synth floorplan place route gds views routed-picture timing picture early check-floorplan check-route check-clocks check-capture scan-sim xprop xprop-netlist equiv FORCE
 .SECONDARY:
 
 synth: $(NETLIST)
@@ -78,9 +78,10 @@ $(FLOW)/reports/%.summary: $(FLOW)/stamps/timing_%
 	MODE=$* $(call layout,timing,timing_$*)
 
 # CLOCK TREE AND ROUTING
-# From the tree on, every stage times the three sign-off modes at the slow and fast corners.
+# From the tree on, every stage times the three sign-off modes at the slow and fast corners, and the
+# repair stages add scan capture for hold.
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/read_scenes.tcl flow/corners.tcl flow/timing_summary.tcl constraints/clock_unit.tcl \
-	constraints/func_a.sdc constraints/func_b.sdc constraints/scan_shift.sdc
+	constraints/func_a.sdc constraints/func_b.sdc constraints/scan_shift.sdc constraints/scan_capture.sdc
 FINAL_DEF := $(FLOW)/$(DESIGN).def
 
 $(FLOW)/stamps/clock_tree: $(FLOW)/6_placed.odb flow/clock_tree.tcl flow/clock_network.tcl $(ROUTE_COMMON) FORCE
@@ -150,7 +151,7 @@ $(FLOW)/routed.png: $(FLOW)/stamps/final flow/routed_picture.tcl
 # ROUTE AND CLOCK CHECKS
 # check-route fails on router markers, unrouted nets, illegal macros, open supplies and negative slack,
 # except what signoff/pending lists. check-clocks runs both clock scripts at each corner, mode A first,
-# since mode B is compared with it.
+# since mode B is compared with it. check-capture times scan capture at each corner.
 check-route: $(FINAL_DEF)
 	openroad -no_splash -exit scripts/check_route.tcl
 
@@ -163,6 +164,14 @@ check-clocks: $(FINAL_DEF)
 	        MODE=$$mode CORNER=$$corner openroad -no_splash -exit scripts/$$script.tcl > $$log 2>&1 || status=1; \
 	        grep -E '(PASS|FAIL)  ' $$log || { echo "$$script $$mode $$corner FAIL: no result, see $$log"; status=1; }; \
 	    done; done; done; exit $$status
+
+check-capture: $(FINAL_DEF)
+	@mkdir -p $(FLOW)/reports/clocks
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    log=$(FLOW)/reports/clocks/capture_$$corner.log; \
+	    MODE=scan_capture CORNER=$$corner openroad -no_splash -exit scripts/capture_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^CAPTURE (PASS|FAIL) ' $$log || { echo "CAPTURE FAIL $$corner: no result, see $$log"; status=1; }; \
+	done; exit $$status
 
 # PICTURE
 $(FLOW)/stamps/picture: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl FORCE
@@ -285,3 +294,16 @@ bench-sim:
 # CI
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Rebuilds every result from the RTL, runs the project's own checks, then the whole sign-off. The own
+# checks run first and all of them, so one miss does not hide another; the target fails if any failed.
+.PHONY: signoff power-sources
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+	@git diff --quiet -- signoff/power_sources.toml || { echo "signoff/power_sources.toml changed: commit it"; exit 1; }
+
+signoff: route gds views routed-picture
+	@status=0; for check in check-floorplan check-route check-clocks check-capture scan-sim xprop equiv bench-sim power-sources; do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; exit $$status

@@ -258,6 +258,7 @@ Second review
      - Serious
      - An added timing check with scan_mode 1 and scan_en 0, in which every
        crossing is timed for hold on clk_scan and repaired with delay cells.
-     - Capture check (``constraints/scan_capture.sdc``) in placed timing
-     - Constraints built and timed at placement with ideal clocks; not yet
-       timed on the routed layout
+     - ``make check-capture`` on the routed layout at the slow, typical and
+       fast corners
+     - Fixed: the case held (hold missed by 1.134 ns at the slow corner),
+       and the repair stages now fix hold in the capture check too

@@ -738,7 +738,13 @@ scripts measure what it does not:
 Status
 ------
 
-RTL freeze has not been declared. Measured figures (cell count, utilization,
-timing, insertion delay, IR drop) are to be measured and will be recorded in
-``runs/``. Where this document quotes a delay or margin it is derived from the
-Liberty data, not measured.
+RTL freeze is declared at commit 34fd125. The scan netlist of that RTL holds
+8,264 scan registers and 997,045 um2 of standard cells, and with the 796 SRAM
+hold cells (12,998 um2) and the 12 SRAMs (2,672,300 um2) it gives, at 62%
+utilization and 1.5:1, a core of 2990.40 x 1984.50 um and a die of
+3010.56 x 2007.18 um (6.043 mm2). That outline is fixed from here on. After
+freeze an RTL change needs a reason from a report, a review or a failing test.
+
+Measured figures (cell counts, utilization, timing, insertion delay, IR drop)
+are recorded in ``runs/``. Where this document quotes a delay or margin it is
+derived from the Liberty data, not measured.

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/timing_summary.tcl
 set ::clock_tree_built 1
 set stage_input $build_dir/8_repaired.odb
-set scene_modes $signoff_modes
+set scene_modes [concat $signoff_modes $hold_modes]
 set scene_corners $repair_corners
 source flow/read_scenes.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers

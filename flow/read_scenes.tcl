@@ -19,4 +19,13 @@ foreach mode $scene_modes {
         define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
     }
 }
+
+# HOLD-ONLY MODES
+# Their setup checks are cut, so that setup repair works on the sign-off modes alone.
+foreach mode $scene_modes {
+    if {$mode ni $hold_modes} continue
+    set_mode $mode
+    set_false_path -setup -from [all_clocks]
+}
+set_mode [lindex $scene_modes 0]
 source $rc_script

@@ -77,6 +77,8 @@ set corner_cells {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set corner_srams {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set repair_corners {slow fast}
 set signoff_modes {func_a func_b scan_shift}
+# Scan capture is repaired for hold only. Its one setup miss is the rst_core_n recovery that scan_shift shares.
+set hold_modes {scan_capture}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # CLOCK TREE

@@ -37,6 +37,7 @@ step early make early
 # ROUTING
 step route make route routed-picture
 step route-check make check-route
+step capture make check-capture
 
 # NETLIST
 step scan make scan-sim
