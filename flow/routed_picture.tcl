@@ -9,3 +9,8 @@ save_image -width 1400 \
     -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Clock true} -display_option {{Instances/Physical/Fill cell} false} -display_option {Misc/Regions false} \
     $build_dir/routed.png
+
+save_image -width 800 \
+    -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Clock true} -display_option {{Instances/Physical/Fill cell} false} -display_option {Misc/Regions false} \
+    $build_dir/routed_small.png

@@ -15,4 +15,6 @@ r02   7b5e796     placement    -3.086          -95.1     -0.560   n/a       n/a 
 r03   ad0f029     placement    +0.250          0.0       -0.542   n/a       n/a    877,214      `r03 <r03-table-load.rst>`_
 r04   8ca7f5c     function     n/a             n/a       n/a      n/a       n/a    n/a          `r04 <r04-first-mutants.rst>`_
 r05   56852f4     route        +0.649          0.0       +0.200   1 edge    0      876,657      `r05 <r05-first-route.rst>`_
+r06   56852f4     sign-off     -0.879 (scan)   -1.757    +0.040   n/a       0      876,657      `r06 <r06-first-signoff.rst>`_
+r07   ab94332     route        +0.556          0.0       +0.200   2 edges   0      876,657      `r07 <r07-capture-hold.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
