@@ -1,8 +1,8 @@
 Cuprite-SISO design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and
-worked only from the requirements, the plan and the locked limits. Each finding
+The plan was reviewed before design work, from the requirements, the plan and
+the locked limits alone. Each finding
 below carries a failing case worked through the plan, and the plan was changed
 where a fix is given. A second review covered the plan after those changes and
 found the six cases in the second table.
