@@ -17,4 +17,5 @@ r04   8ca7f5c     function     n/a             n/a       n/a      n/a       n/a 
 r05   56852f4     route        +0.649          0.0       +0.200   1 edge    0      876,657      `r05 <r05-first-route.rst>`_
 r06   56852f4     sign-off     -0.879 (scan)   -1.757    +0.040   n/a       0      876,657      `r06 <r06-first-signoff.rst>`_
 r07   ab94332     route        +0.556          0.0       +0.200   2 edges   0      876,657      `r07 <r07-capture-hold.rst>`_
+r08   ab94332     sign-off     -0.876 (scan)   -1.752    +0.016   2 edges   0      876,657      `r08 <r08-second-signoff.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
