@@ -41,3 +41,13 @@ setup fell from +0.564 to +0.315 ns and the IR drop on VDD rose from 5.47% to
 5.99%, with its worst point again at the east edge of the engine field.
 What was not run: density in DRC, and the inside of the SRAMs in DRC and LVS,
 which the kit gives as black boxes.
+
+make check-clocks on the same layout passes at every corner (clk_core, ns):
+
+======  =============================  ==========================  ======  =====
+Corner  Registers min/mean/max         SRAMs min/mean/max          Skew    B - A
+======  =============================  ==========================  ======  =====
+slow    2.246 / 2.452 / 2.828          2.388 / 2.460 / 2.569       0.582   0.001
+typ     1.426 / 1.563 / 1.803          1.507 / 1.563 / 1.628       0.376   --
+fast    0.946 / 1.043 / 1.205          0.996 / 1.042 / 1.078       0.258   --
+======  =============================  ==========================  ======  =====
