@@ -6,7 +6,11 @@ synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIP
 
 # LAYOUT
 # Stages pass laypnr's own .odb between them, and DEF goes out to the picture, the checks and sign-off.
-layout = laypnr -no_splash -threads $(THREADS) -log $(FLOW)/logs/$(or $(2),$(1)).log -exit flow/$(1).tcl > /dev/null
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_splash -threads $(THREADS) -log $(FLOW)/logs/$(or $(2),$(1)).log -exit flow/$(1).tcl > /dev/null
+
+# HAND-OFF VIEWS
+# A session of the layout tool for the views, which may run side by side: script, log.
+view_session = laypnr -no_splash -log $(2) -exit flow/$(1).tcl > /dev/null
 
 # SIMULATION
 # Four states throughout. Netlists run with the kit's cell models and their timing checks off.
@@ -35,3 +39,14 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 .PHONY: print-tools
 print-tools:
 	@echo $(TOOL_COMMANDS)
+
+# SWITCH-OVER SIMULATION
+# The routed netlist with the delays of the final layout: top, SDF scope, SDF, sources and plusargs, log.
+# Timing checks are off because the crossings break them by design and static timing judges setup and
+# hold. Port wires take their delays too, and a run whose SDF does not annotate every cell and wire fails.
+simulate_timed = timeout 1800 poppy sim --top $(1) -DFUNCTIONAL --threads $(CHECK_THREADS) -notimingchecks -sdf_port_wires \
+	-sdf max:$(2)=$(3) $(4) > $(5) 2>&1; status=$$?; \
+	grep -q -E '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT ([0-9]+) \(\3 applied, 0 unresolved\).*parse errors 0' $(5) \
+	|| { echo "the SDF did not annotate every cell and wire, see $(5)"; status=1; }; (exit $$status)
+# An OpenROAD script on the routed layout, outside the flow's stages: script, log.
+layout_script = laypnr -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
