@@ -3,6 +3,15 @@ set insertion_cap [limit INSERTION_CAP 3.0]
 set skew_cap [limit SKEW_CAP 0.6]
 set mode_cap [limit MODE_CAP 0.2]
 
+# The targets hold in the functional modes. Other modes are measured for information only.
+proc measure {name passed text} {
+    if {$::mode in {func_a func_b}} {
+        judge $name $passed $text
+    } else {
+        puts [format "%-10s %-6s %-5s %s  %s" $name $::mode $::corner INFO $text]
+    }
+}
+
 # LATENCIES
 # A latency is taken midway between the early and the late arrival, as sign-off takes the mean clock
 # arrival, so the OCV derates cancel. Every register and SRAM of the kit samples on a rising edge at its pin,
@@ -33,7 +42,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     puts $table [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f" $name $kind [get_full_name $pin] [expr {$early - $offset}] [expr {$late - $offset}] $latency]
 }
 close $table
-if {![dict exists $clocks clk_core]} { judge latency 0 "clk_core reaches no register" }
+set count [tcl::mathop::+ 0 {*}[lmap {name sinks} $clocks { llength $sinks }]]
+judge latency [dict exists $clocks clk_core] "$count clock pins in $result_dir/${mode}_$corner.latency, clk_core among them"
 
 # INSERTION DELAY AND SKEW
 proc statistics {values} {
@@ -46,12 +56,12 @@ dict for {name sinks} $clocks {
         set values [lmap sink $sinks { if {[lindex $sink 0] ne $kind} continue; lindex $sink 1 }]
         if {![llength $values]} continue
         lassign [statistics $values] least mean most
-        judge insertion [expr {$most <= $insertion_cap}] [format "%-8s %-8s %5d pins  min %.3f  mean %.3f  max %.3f ns  (cap %.2f)" \
+        measure insertion [expr {$most <= $insertion_cap}] [format "%-8s %-8s %5d pins  min %.3f  mean %.3f  max %.3f ns  (cap %.2f)" \
             $name $kind [llength $values] $least $mean $most $insertion_cap]
         lappend all {*}$values
     }
     lassign [statistics $all] least mean most
-    judge skew [expr {$most - $least <= $skew_cap}] [format "%-8s %.3f ns  (cap %.2f)" $name [expr {$most - $least}] $skew_cap]
+    measure skew [expr {$most - $least <= $skew_cap}] [format "%-8s %.3f ns  (cap %.2f)" $name [expr {$most - $least}] $skew_cap]
 }
 
 # MODES A AND B

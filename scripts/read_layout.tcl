@@ -3,7 +3,7 @@ source flow/corners.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/$design.def"}]
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/$design.spef"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/${design}_$corner.spef"}]
 set result_dir $report_dir/clocks
 file mkdir $result_dir
 

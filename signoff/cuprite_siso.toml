@@ -1,4 +1,4 @@
-include = ["signoff/cuprite_siso.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/cuprite_siso.limits.toml", "signoff/power_sources.toml", "signoff/faults.toml"]
 design = "design.json"
 patience = 3
 
