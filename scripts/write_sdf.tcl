@@ -1,0 +1,25 @@
+source flow/settings.tcl
+source flow/corners.tcl
+set_thread_count 4
+set corner $::env(CORNER)
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/$design.def"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/${design}_$corner.spef"}]
+set sdf $::env(SDF)
+
+# LAYOUT
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach library [corner_libraries $corner] { read_liberty $library }
+read_def $def
+read_spef $spef
+
+# BOUNDARY
+# The mode A constraints give the port drivers and loads. Their case analysis on the B-side gate
+# output would leave the B side of the glitch-free mux without delays, so it is taken off again.
+read_sdc constraints/func_a.sdc
+unset_case_analysis [get_pins $gate_output(b)]
+
+# DELAYS
+write_sdf -digits 4 -compute_unused_arcs $sdf
+puts "SDF $corner: [file size $sdf] bytes from $def and $spef"
