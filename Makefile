@@ -3,14 +3,15 @@ include tools/tools.mk
 
 DESIGN := cuprite_siso
 FLOW ?= build/flow
+COMMANDS := $(FLOW)/stamps/commands
 RTL ?= $(sort $(wildcard rtl/*.v))
 MODES := func_a func_b scan_shift scan_capture
 NETLIST := $(FLOW)/synth/$(DESIGN).v
 PLACED_DEF := $(FLOW)/$(DESIGN).placed.def
-LAYOUT_COMMON := flow/settings.tcl flow/read_design.tcl tools/tools.mk
+LAYOUT_COMMON := flow/settings.tcl flow/read_design.tcl $(COMMANDS) tools/layout_hooks.tcl
 export FLOW_BUILD := $(FLOW)
 
-.PHONY: synth floorplan place route gds views routed-picture timing picture early check-floorplan check-route check-clocks check-capture scan-sim xprop xprop-netlist equiv FORCE
+.PHONY: synth floorplan place route gds views check-views views-commit routed-picture timing picture early check-floorplan check-grid check-route check-clocks check-capture scan-sim xprop xprop-netlist equiv FORCE
 .SECONDARY:
 
 synth: $(NETLIST)
@@ -32,8 +33,15 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The tool commands that the stages run are a stamp of their own, so that other changes to the make
+# include leave built stages alone.
+$(COMMANDS): FORCE
+	@mkdir -p $(@D)
+	$(file >$@.new,$(value synthesize) $(value layout))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # SYNTHESIS
-$(FLOW)/stamps/synth: $(RTL) constraints/func_a.sdc constraints/clock_unit.tcl $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(FLOW)/stamps/synth: $(RTL) constraints/func_a.sdc constraints/clock_unit.tcl $(SYNTH_SCRIPT) $(COMMANDS) FORCE
 	$(stamp)
 $(NETLIST): $(FLOW)/stamps/synth
 	@mkdir -p $(@D)
@@ -119,30 +127,65 @@ $(GDS): $(FLOW)/stamps/gds
 	klayout -zz -r flow/merge_gds.py -rd def=$(FINAL_DEF) -rd output=$@ > $(FLOW)/logs/gds.log 2>&1
 
 # HAND-OFF VIEWS
-# Each timing model comes from a session with one corner, since several corners mix their delays.
-VIEWS := $(FLOW)/views
+# The timing models are written from a copy of each mode's constraints without set_driving_cell, since
+# the driving cell's delay would be counted into every arc. The flow writes one SPEF per RC corner.
+# KEEP_LAYOUT=1 takes the routed layout in FLOW as it stands, without bringing the flow up to date first,
+# for views of a layout kept from an earlier run.
+VIEWS ?= $(FLOW)/views
 VIEW_MODES := func_a func_b
 VIEW_CORNERS := slow typ fast
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds \
-	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.lib)) \
-	$(foreach mode,$(VIEW_MODES) scan_shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+CORNER_SPEFS := $(VIEW_CORNERS:%=$(FLOW)/$(DESIGN)_%.spef)
+LAYOUT_FILES := $(DESIGN).v $(VIEW_CORNERS:%=$(DESIGN)_%.spef)
+VIEW_LAYOUT := $(if $(KEEP_LAYOUT),,$(FINAL_DEF) $(CORNER_SPEFS))
+MODEL_SDCS := $(VIEW_MODES:%=$(VIEWS)/model/%.sdc)
+VIEW_LEF := $(VIEWS)/$(DESIGN).lef
+VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.lib))
+VIEW_SDC := $(foreach mode,$(VIEW_MODES) scan_shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SDC) $(LAYOUT_FILES:%=$(VIEWS)/%) $(VIEWS)/$(DESIGN).gds
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).lef: $(FLOW)/stamps/final flow/views.tcl
+$(CORNER_SPEFS): $(FINAL_DEF) ;
+
+$(VIEWS)/model/%.sdc: constraints/%.sdc constraints/clock_unit.tcl
 	@mkdir -p $(@D)
-	VIEW=lef $(call layout,views,view_lef)
-$(VIEWS)/$(DESIGN)_%.lib: $(FLOW)/stamps/final flow/views.tcl
+	cp constraints/clock_unit.tcl $(@D)/clock_unit.tcl
+	grep -v '^ *set_driving_cell ' $< > $@
+
+$(VIEW_LEF): $(VIEW_LAYOUT) flow/views.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW=lef VIEWS=$(VIEWS) $(call view_session,views,$(VIEWS)/logs/lef.log)
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_LAYOUT) $(MODEL_SDCS) flow/views.tcl flow/settings.tcl flow/corners.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW=liberty TARGET=$* VIEWS=$(VIEWS) $(call view_session,views,$(VIEWS)/logs/$*.log)
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/clock_unit.tcl flow/views.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW=sdc TARGET=$* VIEWS=$(VIEWS) $(call view_session,views,$(VIEWS)/logs/$*_sdc.log)
+$(LAYOUT_FILES:%=$(VIEWS)/%): $(VIEWS)/%: $(if $(KEEP_LAYOUT),,$(FLOW)/%)
 	@mkdir -p $(@D)
-	VIEW=liberty TARGET=$* $(call layout,views,view_$*)
-$(VIEWS)/$(DESIGN)_%.sdc: $(FLOW)/stamps/final flow/views.tcl
+	cp $(FLOW)/$* $@
+$(VIEWS)/$(DESIGN).gds: $(if $(KEEP_LAYOUT),,$(GDS))
 	@mkdir -p $(@D)
-	VIEW=sdc TARGET=$* $(call layout,views,view_$*_sdc)
-$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef: $(VIEWS)/$(DESIGN).%: $(FLOW)/$(DESIGN).%
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/$(DESIGN).gds: $(GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+	cp $(GDS) $@
+
+# VIEW CHECKS
+# check-views holds the abstract to the routed DEF, and each timing model to flat timing of the routed
+# block at its corner and mode. views-commit refreshes the committed LEF, Liberty and SDC from a build.
+COMMITTED_VIEWS := views
+check-views: $(VIEW_LEF) $(VIEW_LIBERTY) $(MODEL_SDCS) $(VIEW_LAYOUT)
+	@mkdir -p $(VIEWS)/checks
+	@status=0; \
+	log=$(VIEWS)/checks/lef.log; \
+	VIEW=lef VIEWS=$(VIEWS) openroad -no_splash -exit scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	grep -E '^VIEWS (PASS|FAIL) ' $$log || { echo "VIEWS FAIL lef: no result, see $$log"; status=1; }; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEWS)/checks/$${mode}_$$corner.log; \
+	    VIEW=liberty MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) openroad -no_splash -exit scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^VIEWS (PASS|FAIL) ' $$log || { echo "VIEWS FAIL $$mode $$corner: no result, see $$log"; status=1; }; \
+	done; done; exit $$status
+
+views-commit: $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
 
 # ROUTED PICTURE
 $(FLOW)/routed.png: $(FLOW)/stamps/final flow/routed_picture.tcl
@@ -151,18 +194,20 @@ $(FLOW)/routed.png: $(FLOW)/stamps/final flow/routed_picture.tcl
 # ROUTE AND CLOCK CHECKS
 # check-route fails on router markers, unrouted nets, illegal macros, open supplies and negative slack,
 # except what signoff/pending lists. check-clocks runs both clock scripts at each corner, mode A first,
-# since mode B is compared with it. check-capture times scan capture at each corner.
+# since mode B is compared with it. Insertion delay in scan_shift is measured for information, and its
+# clock slew is judged as in the functional modes. check-capture times scan capture at each corner.
 check-route: $(FINAL_DEF)
 	openroad -no_splash -exit scripts/check_route.tcl
 
 CLOCK_CORNERS := slow typ fast
+CLOCK_MODES := func_a func_b scan_shift
 check-clocks: $(FINAL_DEF)
 	@mkdir -p $(FLOW)/reports/clocks
-	@status=0; for corner in $(CLOCK_CORNERS); do for mode in func_a func_b; do \
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 	    for script in insertion_delay clock_slew; do \
 	        log=$(FLOW)/reports/clocks/$${script}_$${mode}_$$corner.log; \
 	        MODE=$$mode CORNER=$$corner openroad -no_splash -exit scripts/$$script.tcl > $$log 2>&1 || status=1; \
-	        grep -E '(PASS|FAIL)  ' $$log || { echo "$$script $$mode $$corner FAIL: no result, see $$log"; status=1; }; \
+	        grep -E '(PASS|FAIL|INFO)  ' $$log || { echo "$$script $$mode $$corner FAIL: no result, see $$log"; status=1; }; \
 	    done; done; done; exit $$status
 
 check-capture: $(FINAL_DEF)
@@ -172,6 +217,19 @@ check-capture: $(FINAL_DEF)
 	    MODE=scan_capture CORNER=$$corner openroad -no_splash -exit scripts/capture_timing.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^CAPTURE (PASS|FAIL) ' $$log || { echo "CAPTURE FAIL $$corner: no result, see $$log"; status=1; }; \
 	done; exit $$status
+
+# INSERTION-DELAY REPORT
+# runs/insertion_delay.rst is generated from the latency tables of check-clocks and committed. RUN names
+# the run whose layout it reads, and COMMIT that layout's commit. A miss of check-clocks is recorded in
+# the report rather than stopping it, and the report itself fails on a missing or stale table, on the
+# insertion cap and on the A/B difference.
+.PHONY: insertion-report
+INSERTION_REPORT := runs/insertion_delay.rst
+COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)
+insertion-report: $(FINAL_DEF)
+	@test -n "$(RUN)" || { echo "INSERTION-REPORT FAIL: no run named, as in make insertion-report RUN=r09"; exit 1; }
+	-@$(MAKE) --no-print-directory -o $(FINAL_DEF) check-clocks CLOCK_CORNERS="slow typ fast" CLOCK_MODES="func_a func_b scan_shift"
+	@tclsh scripts/insertion_report.tcl $(FLOW) $(RUN) $(COMMIT) $(INSERTION_REPORT)
 
 # PICTURE
 $(FLOW)/stamps/picture: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl FORCE
@@ -185,6 +243,11 @@ early: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Every Metal1 rail must have a via stack at least every TopMetal1 strap pitch of its net.
+GRID_GAP := 75.6
+check-grid: $(PLACED_DEF)
+	python3 scripts/check_grid.py $(PLACED_DEF) $(GRID_GAP)
 
 # NETLIST CHECKS
 # LAST_NETLIST is the last netlist that the flow has written. Each check prints one result line.
@@ -291,6 +354,33 @@ bench-sim:
 	if [ -z "$$failed" ] && [ $$count -gt 0 ]; then echo "BENCH-SIM PASS: $$count runs in the simulator, logs in $(BENCH_SIM)"; \
 	else echo "BENCH-SIM FAIL:$$failed (of $$count runs, logs in $(BENCH_SIM))"; exit 1; fi; } < $(BENCH_SIM)/runs.txt
 
+# SWITCH-OVER SIMULATION
+# A to B to A under ring command, on the RTL and on the routed netlist of FLOW with the delays of its
+# final layout at two corners. The gate-level target takes the layout as it stands and builds none of it.
+SWITCHOVER := build/switchover
+SWITCHOVER_CORNERS := slow fast
+SWITCHOVER_BENCH := -Itb tests/switchover/switchover_tb.sv
+.PHONY: switchover switchover-gate
+
+switchover:
+	@mkdir -p $(SWITCHOVER)
+	@$(call simulate,switchover_tb,$(SWITCHOVER_BENCH) $(RTL) $(SRAM_MODELS) $(CELL_SOURCES) +seed=1,$(SWITCHOVER)/rtl.log); \
+	$(call result,SWITCHOVER,$(SWITCHOVER)/rtl.log)
+
+switchover-gate:
+	@mkdir -p $(SWITCHOVER)
+	@tclsh tests/switchover/register_probes.tcl $(FLOW)/$(DESIGN).v $(SWITCHOVER)/register_probes.svh \
+	    || { echo "SWITCHOVER FAIL netlist: core registers not found in $(FLOW)/$(DESIGN).v"; exit 1; }
+	@status=0; for corner in $(SWITCHOVER_CORNERS); do \
+	    sdf=$(SWITCHOVER)/$(DESIGN)_$$corner.sdf; log=$(SWITCHOVER)/netlist_$$corner.log; rm -f $$sdf; \
+	    if ! CORNER=$$corner SDF=$$sdf $(call layout_script,scripts/write_sdf.tcl,$(SWITCHOVER)/sdf_$$corner.log) || [ ! -s $$sdf ]; then \
+	        echo "SWITCHOVER FAIL netlist $$corner: no SDF, see $(SWITCHOVER)/sdf_$$corner.log"; status=1; continue; \
+	    fi; \
+	    ( $(call simulate_timed,switchover_tb,switchover_tb.dut,$$sdf,-DNETLIST -I$(SWITCHOVER) $(SWITCHOVER_BENCH) \
+	        $(FLOW)/$(DESIGN).v $(SRAM_MODELS) $(CELL_SOURCES) +view=netlist +corner=$$corner +seed=1,$$log); \
+	      $(call result,SWITCHOVER,$$log) ) || status=1; \
+	done; exit $$status
+
 # CI
 ci:
 	bash scripts/ci.sh
@@ -304,6 +394,27 @@ power-sources: $(FINAL_DEF)
 	@git diff --quiet -- signoff/power_sources.toml || { echo "signoff/power_sources.toml changed: commit it"; exit 1; }
 
 signoff: route gds views routed-picture
-	@status=0; for check in check-floorplan check-route check-clocks check-capture scan-sim xprop equiv bench-sim power-sources; do \
+	@status=0; for check in check-floorplan check-grid check-route check-clocks check-capture scan-sim xprop equiv bench-sim power-sources; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; exit $$status
+
+# MUTANT PROOFS
+# Survivors of the mutant check that no test can kill are proved equal to the RTL wherever the interface
+# reads the outputs. Each proof has a control task that must fail, so a harness that sees no difference
+# cannot pass. A .mutation file beside a proof makes its mutant copy of the RTL module.
+PROOFS := output_first engine_loop sequencer_stream metric_gate
+FORMAL := build/formal
+
+.PHONY: proofs
+proofs:
+	@mkdir -p $(FORMAL)
+	@status=0; for proof in $(PROOFS); do \
+	    log=$(FORMAL)/$$proof.log; rm -rf $(FORMAL)/$${proof}_proof $(FORMAL)/$${proof}_control; \
+	    if [ -f tests/formal/$$proof.mutation ] && ! tclsh tests/formal/mutate.tcl tests/formal/$$proof.mutation $(FORMAL)/mutants > $$log 2>&1; then \
+	        echo "PROOF FAIL $$proof: no mutant, see $$log"; status=1; continue; \
+	    fi; \
+	    timeout 900 sby -f --prefix $(FORMAL)/$$proof tests/formal/$$proof.sby >> $$log 2>&1; code=$$?; \
+	    if [ $$code -eq 0 ] && grep -q "\[$(FORMAL)/$${proof}_proof\] DONE (PASS" $$log && grep -q "\[$(FORMAL)/$${proof}_control\] DONE (FAIL" $$log; then \
+	        echo "PROOF PASS $$proof: proved, and its control fails"; \
+	    else echo "PROOF FAIL $$proof (exit $$code, see $$log)"; status=1; fi; \
+	done; exit $$status

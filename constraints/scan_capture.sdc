@@ -34,7 +34,7 @@ set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_scan_ring]
 
 # CORE PORTS
-set inputs [get_ports {cnt_data* cnt_first cnt_valid apr_data* apr_first apr_valid ext_ready scan_in* rst_core_n}]
+set inputs [get_ports {cnt_data* cnt_first cnt_valid apr_data* apr_first apr_valid ext_ready scan_in*}]
 set outputs [get_ports {cnt_ready tc_* apr_ready ext_data* ext_first ext_last ext_valid scan_out*}]
 set_input_delay {*}$core -max 8.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
@@ -42,7 +42,13 @@ set_output_delay {*}$core -max 8.0 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
 # RING PORTS
-set_input_delay {*}$ring -max 8.0 [get_ports {ring_in* ring_in_start rst_ring_n}]
-set_input_delay {*}$ring -min 0.0 [get_ports {ring_in* ring_in_start rst_ring_n}]
+set_input_delay {*}$ring -max 8.0 [get_ports {ring_in* ring_in_start}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in* ring_in_start}]
 set_output_delay {*}$ring -max 8.0 [get_ports {ring_out* ring_out_start}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out* ring_out_start}]
+
+# RESETS
+# The test program moves each reset from 3 to 5 ns after a rising clk_scan edge at the pins, so its release
+# is timed from there, into the B-side enable stage on the falling edge as into every rising-edge register.
+set_input_delay -clock clk_scan -max 5.0 [get_ports {rst_core_n rst_ring_n}]
+set_input_delay -clock clk_scan -min 3.0 [get_ports {rst_core_n rst_ring_n}]

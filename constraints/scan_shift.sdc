@@ -18,6 +18,9 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 # The B enable is held low ahead of its latch, so the gate output is stopped here to keep one arrival per register.
 set_case_analysis 0 [get_pins $gate_output(b)]
+# The test program holds both resets released for the whole of shift, so neither has a budget here. Their
+# release is timed in scan capture, where the program moves them.
+set_case_analysis 1 [get_ports {rst_core_n rst_ring_n}]
 
 set_clock_uncertainty -setup 0.31 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -34,7 +37,7 @@ set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_scan_ring]
 
 # CORE PORTS
-set inputs [get_ports {cnt_data* cnt_first cnt_valid apr_data* apr_first apr_valid ext_ready scan_in* rst_core_n}]
+set inputs [get_ports {cnt_data* cnt_first cnt_valid apr_data* apr_first apr_valid ext_ready scan_in*}]
 set outputs [get_ports {cnt_ready tc_* apr_ready ext_data* ext_first ext_last ext_valid scan_out*}]
 set_input_delay {*}$core -max 8.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
@@ -42,8 +45,8 @@ set_output_delay {*}$core -max 8.0 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
 # RING PORTS
-set_input_delay {*}$ring -max 8.0 [get_ports {ring_in* ring_in_start rst_ring_n}]
-set_input_delay {*}$ring -min 0.0 [get_ports {ring_in* ring_in_start rst_ring_n}]
+set_input_delay {*}$ring -max 8.0 [get_ports {ring_in* ring_in_start}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in* ring_in_start}]
 set_output_delay {*}$ring -max 8.0 [get_ports {ring_out* ring_out_start}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out* ring_out_start}]
 

@@ -443,6 +443,34 @@ counted at the first synthesis. If 62% then needs a die over 7 mm2, registers
 are cut first (capture and bank-select stages, depth of the max trees), and the
 outline is fixed from the scan netlist once it fits.
 
+The outline was fixed at RTL freeze from the scan netlist. It needs 997,045 um2
+of standard cells counted at their scan twins' size, 12,998 um2 for one hold
+delay cell on each of the 796 SRAM inputs that logic drives, and 2,672,300 um2
+of SRAMs, 3,682,343 um2 in all. At 62% that asks for a core of 5.939 mm2. With
+the core inset by 10.08 um (21 sites) at the sides and 11.34 um (3 rows) at the
+top and bottom, a 1.5:1 die then has a core of 6,230 sites by 525 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Core
+     - 2,990.40
+     - 1,984.50
+     - 5.934
+   * - Die
+     - 3,010.56
+     - 2,007.18
+     - 6.043
+
+The die's aspect is 1.4999 and utilization at placement 62.05%. The flow's
+settings hold these two die dimensions, and the floorplan stage stops if a
+netlist fills the frozen core outside 62% +- 2%, so an ECO can't move the
+outline.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -588,10 +616,52 @@ Power grid
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
 straps, which are the block's power pins. Macro grids cross the SRAMs' vertical
-Metal4 supply pins with Metal5 straps. TopMetal2 is left to the top. Static IR
-drop must stay at or under 3% on each rail, fed at the crossings with the top's
-TopMetal2 straps that ``doc/integration.rst`` gives. Signal routing uses Metal1
-to Metal5, and only Metal5 over the SRAMs.
+Metal4 supply pins with Metal5 straps. TopMetal2 is left to the top. Signal
+routing uses Metal1 to Metal5, and only Metal5 over the SRAMs.
+
+Static IR drop must stay at or under 3% of 1.2 V (36 mV) on each rail. We give
+the block 2.4% (28.8 mV) and keep the rest for later ECOs. Sign-off computes the
+drop from a source at each crossing of a block TopMetal1 strap with the top's
+TopMetal2 straps, which run every 100 um (``doc/integration.rst``). The drop in
+the top's grid above those points is the top's share.
+
+Every rail is fed through a via stack at each TopMetal1 strap of its net, so no
+point of a rail is more than 37.8 um from a stack. The stack runs from Metal1 to
+TopMetal1 with five cuts on each of Via1 to Via4 (20 ohm a cut) and two on
+TopVia1 (4 ohm a cut), 18 ohm in all. Where a Metal5 strap lies on a rail of its
+net, the stack stops at Metal5, which is strapped to TopMetal1. The Metal5 strap's
+offset in the grid script places its centre line, so it is a whole number of rows.
+
+We size the grid at the densest 75.6 um tile of the placed design, 0.147 W/mm2
+or 0.123 A/mm2, about six times the mean of the standard-cell area. A rail of
+one net serves a band of 7.56 um, so it carries 0.93 uA per um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Model
+     - Drop (mV)
+   * - Metal1 rail, 0.44 um at 0.135 ohm/sq
+     - 0.307 ohm/um, load spread over 75.6 um, fed at both ends
+     - 0.21
+   * - Via stack, 18 ohm
+     - 70 uA, the current of 75.6 um of rail
+     - 1.27
+   * - TopMetal1 strap, 2.2 um at 0.021 ohm/sq
+     - 9.5 mohm/um, a 75.6 um column over 100 um between feeds
+     - 0.11
+   * - Total
+     -
+     - 1.6 (0.13%)
+
+The budget holds with a factor of 18 to spare, so the grid is set by its
+connections, not by its widths. A rail that loses its stacks is fed only along
+Metal1, and its drop grows with the square of the unfed length. A rail of
+1,400 um fed only at its ends drops 0.93 uA/um x 0.307 ohm/um x (1,400 um)^2 / 8,
+or 70 mV. This is what the first two sign-off runs showed, because the Metal5
+straps were offset by half their width and every rail under one lost all its
+stacks (runs/r09-ir-drop.rst).
 
 Insertion-delay budget
 ----------------------
@@ -705,7 +775,7 @@ Scan
 
 Every register is a scan register. Eight chains run through ``scan_in[7:0]``
 and ``scan_out[7:0]``, stitched by location after the first global placement,
-about 1,250 registers each. A chain stays within one clock tree, or crosses with
+1,033 registers each. A chain stays within one clock tree, or crosses with
 a lockup latch (sg13g2_dllrq_1), and no chain ends on a synchronizer's first
 stage. ``scan_en`` gets a buffer tree. Clock gates take ``scan_en`` on their
 test enable.
@@ -715,14 +785,23 @@ from clk_scan, and the functional modes false-path the crossings between them.
 We therefore add a capture check with scan_mode 1 and scan_en 0 in which every
 crossing is timed for hold on clk_scan and repaired with delay cells.
 
+The test program holds ``rst_core_n`` and ``rst_ring_n`` released for the whole
+of shift, so scan_shift sets both to 1 by case analysis and they have no port
+budget there. The program moves them only in capture cycles, from 3 to 5 ns
+after a rising clk_scan edge at the pins. The capture check times their release
+against that window for recovery and removal at every corner, including the
+B-side enable stage of the glitch-free mux, which captures on the falling edge
+of the B tree. A budget counted from the core tree's mean, as for the other core
+inputs, would put the release 2.5 ns later and miss that stage by about 0.9 ns,
+which is what the first two sign-off runs showed in scan_shift.
+
 Level and sign-off
 ------------------
 
 The design is one flat level, ``cuprite_siso``, because its size fits sign-off
-on this machine in one level. The specification's ``cells`` limit of 210,000 is
-a ceiling at twice the 105,000 estimate, since synthesis settings alone move the
-count by half. We set ``ENGINES`` against the estimate and hold the first
-synthesis count against the machine's one-level limit of about 150,000 cells.
+on this machine in one level. Four engines, the top of the allowed range,
+synthesize to about 58,300 cells, and the specification's ``cells`` limit of
+117,000 is twice that. Nothing was added to reach the 105,000 estimate.
 
 Sign-off covers function, equivalence, crossings, timing in the three modes at
 the slow and fast corners, layout, power and DRC and LVS. The project's own

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/clock_network.tcl
+source $::env(LAYOUT_HOOKS)
 set stage_input $build_dir/6_placed.odb
 set scene_modes func_a
 set scene_corners $repair_corners
@@ -110,11 +111,27 @@ foreach gate $gates {
 }
 detailed_placement
 
+# GATE DRIVERS
+# The clock gate with test enable exists only in size 1, so each gate drives its branch through one buffer
+# beside it, and the tree is built from that buffer.
+set driven 0
+foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    insert_buffer -buffer_cell $gate_driver -net [$net getName] -buffer_name gate_drive_$driven -net_name gate_drive_$driven
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ne $gate_driver} {
+        error "clock gate [$gate getName] drives [llength $loads] cells after its driver was added"
+    }
+    lassign [$gate getLocation] x y
+    [lindex $loads 0] setLocation $x $y
+    incr driven
+}
+puts "CLOCK $driven clock gates given a driver"
+detailed_placement
+
 # TREE
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
-    -max_skew $clock_max_skew -max_slew $clock_sink_slew -clone_clock_gates -apply_ndr none
-repair_clock_tree -max_skew $clock_max_skew -no_timing -rounds 4 -more_rounds
+build_clock_tree
 
 # MODE B ROOT
 # The tree is built in mode A, where the B-side gate ends its branch, so the builder drives that gate through
@@ -148,16 +165,12 @@ foreach entry [clock_network $block] {
     lassign $entry net level leaf
     if {$leaf || [net_length $net] < $clock_trunk_length} continue
     assign_ndr -ndr $clock_trunk_rule -net [$net getName]
-    set_net_routing -layers $clock_trunk_layers [get_nets [$net getName]]
+    route_net_on_layers [$net getName] $clock_trunk_layers
     incr trunk
 }
 puts "CLOCK $trunk trunk nets on $clock_trunk_layers"
 
-# CAPTURE LAG
-# The registers at each SRAM's outputs are clocked about 0.2 ns after the SRAM, so the read path gains that
-# time. A group on one leaf net that the tree already clocks half that much after its SRAM keeps its leaf;
-# the others get a buffer of their own.
-estimate_parasitics -placement
+# ARRIVALS
 proc clock_arrival {pins} {
     set total 0.0
     foreach pin $pins {
@@ -165,53 +178,66 @@ proc clock_arrival {pins} {
     }
     expr {$total / [llength $pins]}
 }
-set lagged 0
-set kept 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set sram_arrival [clock_arrival [get_pins "[$inst getName]/A_CLK"]]
-    set clock_pins {}
-    foreach iterm [$inst getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[[$load getMTerm] getName] ne "D"} continue
-            set clock_pin [[$load getInst] findITerm CLK]
-            dict lappend clock_pins [[$clock_pin getNet] getName] "[[$load getInst] getName]/CLK"
-        }
-    }
-    dict for {net pins} $clock_pins {
-        set pins [get_pins $pins]
-        set lag [expr {[clock_arrival $pins] - $sram_arrival}]
-        if {$lag >= $capture_lag / 2} {
-            incr kept
-            continue
-        }
-        set name capture_lag_$lagged
-        insert_buffer -buffer_cell $capture_lag_cell -load_pins $pins -buffer_name $name -net_name $name
-        incr lagged
-    }
-}
-puts "CLOCK $lagged capture lag buffers, $kept capture groups late enough already"
 
-# LEAF SLEW
-# A leaf buffer whose registers see more than the slew aim, where rows had no room near them, is sized up.
+# EARLY LEAVES
+# Ungated registers near the root, such as the a priori and output stages, arrive well ahead of the gated
+# lanes and SRAMs. A leaf net whose registers arrive more than the window ahead of the
+# mean of all sinks gets one more buffer, which narrows the skew and gives hold into the lanes room.
 estimate_parasitics -placement
-set resized 0
+set sink_pins {}
+set clock_unit_leaves {}
 foreach entry [clock_network $block] {
     lassign $entry net level leaf
-    set driver [$net getFirstOutput]
-    if {!$leaf || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_4"} continue
-    set worst 0.0
+    if {!$leaf} continue
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
-    }
-    if {$worst > $clock_sink_slew} {
-        replace_cell [[$driver getInst] getName] sg13g2_buf_8
-        incr resized
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        dict lappend sink_pins [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+        # The clock unit's registers keep their early clock, because the core reset's release starts there
+        # and crosses the whole die.
+        if {[string match u_clocks.* [$inst getName]]} { dict set clock_unit_leaves [$net getName] 1 }
     }
 }
-puts "CLOCK $resized leaf buffers sized up for slew"
+set all_pins [get_pins [concat {*}[dict values $sink_pins]]]
+set sink_mean [clock_arrival $all_pins]
+set raised 0
+dict for {net pins} $sink_pins {
+    if {[dict exists $clock_unit_leaves $net]} continue
+    set pins [get_pins $pins]
+    if {[clock_arrival $pins] >= $sink_mean - $early_leaf_window} continue
+    set name early_leaf_$raised
+    insert_buffer -buffer_cell $early_leaf_cell -load_pins $pins -buffer_name $name -net_name $name
+    incr raised
+}
+puts [format "CLOCK %d early leaves raised, sink mean %.3f ns" $raised $sink_mean]
+
+# CLOCK SLEW
+# Every clock buffer whose loads see more than the slew aim is sized up a step, in rounds, since a slow edge
+# also slows the stage after it. The aim holds at the slow corner, with sign-off's capacitance.
+set next_size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach entry [clock_network $block] {
+        lassign $entry net level leaf
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set master [[$driver getInst] getMaster]
+        if {![dict exists $next_size [$master getName]]} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+        }
+        if {$worst > $clock_sink_slew} {
+            replace_cell [[$driver getInst] getName] [dict get $next_size [$master getName]]
+            incr resized
+        }
+    }
+    puts "CLOCK round $round: $resized clock buffers sized up for slew"
+    if {!$resized} break
+}
 
 detailed_placement
 check_placement

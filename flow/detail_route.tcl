@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set ::clock_tree_built 1
 set stage_input $build_dir/9_global_route.odb
 set scene_modes [concat $signoff_modes $hold_modes]
@@ -11,19 +12,16 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 
 # ROUTED TREE
 # Extracted wires move the leaves apart, so the tree is evened out again and its leaf slews mended.
-repair_clock_tree -max_slew $clock_sink_slew -max_skew $clock_max_skew -judge_by skew \
-    -extract_args "-ext_model_file $rcx_rules" \
-    -route_args "-bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer"
+repair_routed_clock_tree
 
 # ROUTED REPAIR
-# Hold into the SRAMs is judged again on extracted wires, and what misses is mended and routed again.
-# Sign-off extracts the long clock arms with more resistance than the router does, so the margin is wide.
-repair_routed_timing -hold_margin $signoff_hold_margin -design_args "-cap_margin 10 -slew_margin 10" \
-    -extract_args "-ext_model_file $rcx_rules" \
-    -route_args "-bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer"
+# Hold is judged again on extracted wires, and what misses is mended and routed again. This extraction has
+# the nominal capacitance, and the fast corner's 0.88 at sign-off takes about 0.05 ns of hold, so the margin
+# is wider than the one kept at sign-off.
+repair_routed_hold $signoff_hold_margin
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $report_dir/route_drc.rpt -check_only
-check_wiring
+check_routed_wiring
 check_antennas
 
 write_db $build_dir/10_routed.odb

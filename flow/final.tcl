@@ -11,9 +11,16 @@ write_def $build_dir/$design.def
 write_verilog $build_dir/$design.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $rcx_rules
+# One extraction, written again for each RC corner, and each scene reads its corner's copy as sign-off does.
+# Resistance comes from the technology LEF, whose cuts have 20 ohm, since the rules file gives vias far less.
+extract_parasitics -ext_model_file $rcx_rules -lef_res
 write_spef $build_dir/$design.spef
-read_spef $build_dir/$design.spef
+foreach corner $scene_corners {
+    corner_spef $build_dir/$design.spef $build_dir/${design}_$corner.spef $corner
+}
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $build_dir/${design}_[lindex [split [$scene name] _] end].spef
+}
 
 # REPORTS
 timing_summary FINAL

@@ -50,23 +50,24 @@ foreach inst [$block getInsts] {
 set hold_master [$db findMaster $hold_cell]
 set hold_area [expr {$hold_pins * [$hold_master getWidth] * [$hold_master getHeight] / 1e6}]
 set needed [expr {$cell_area + $hold_area + $macro_area}]
-set core_target [expr {$needed / $utilization}]
 
-# The die, not the core, takes the aspect ratio, so the margins enter the height.
 set site_width 0.48
 set row_height 3.78
-set linear [expr {2 * $aspect_ratio * $core_margin_y + 2 * $core_margin_x}]
-set die_height [expr {($linear + sqrt($linear ** 2 - 4 * $aspect_ratio * (4 * $core_margin_x * $core_margin_y - $core_target))) / (2 * $aspect_ratio)}]
-set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
-set core_width [expr {($core_height + 2 * $core_margin_y) * $aspect_ratio - 2 * $core_margin_x}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+
+# The outline is frozen with the RTL, so a later netlist or ECO can't move it. The netlist's own need is
+# still measured, and the stage stops if it no longer fits the frozen core at the planned utilization.
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set measured [expr {$needed / ($core_width * $core_height)}]
 puts [format "FLOORPLAN registers %d, cells %.0f um2 with scan, hold cells %d (%.0f um2), macros %.0f um2" \
     $registers $cell_area $hold_pins $hold_area $macro_area]
 puts [format "FLOORPLAN core %.2f x %.2f um, die %.2f x %.2f um = %.3f mm2, aspect %.4f, utilization %.2f%%" \
     $core_width $core_height $die_width $die_height [expr {$die_width * $die_height / 1e6}] \
-    [expr {$die_width / $die_height}] [expr {100 * $needed / ($core_width * $core_height)}]]
+    [expr {$die_width / $die_height}] [expr {100 * $measured}]]
+if {abs($measured - $utilization) > $utilization_tolerance} {
+    error [format "the netlist fills %.2f%% of the frozen core, outside %.0f%% +- %.0f%%" \
+        [expr {100 * $measured}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+}
 if {$die_width * $die_height > $die_area_limit} {
     error "die of [expr {$die_width * $die_height / 1e6}] mm2 is over the outline"
 }
@@ -143,6 +144,14 @@ foreach channel {A B} row {0 2} {
     set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($channel_bottom + $channel_pin_strip) * $dbu)}] \
         [expr {round($block_right * $dbu)}] [expr {round(($channel_bottom + $channel_height - $channel_pin_strip) * $dbu)}]]
     $blockage setSoft
+}
+
+# The clock corridor's ends lie between the SRAM rows, where the horizontal tracks serve the corridor's
+# cells, the SRAM pins and the wires into the engine field at once. Cells there are held to a lower density.
+foreach {y1 y2} [list [expr {$top - $metric_height - $corridor_end_depth}] $top $bottom [expr {$bottom + $metric_height + $corridor_end_depth}]] {
+    set blockage [odb::dbBlockage_create $block [expr {round($block_right * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($field_left * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setMaxDensity $corridor_end_density
 }
 
 # ENGINE REGIONS

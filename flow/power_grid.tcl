@@ -15,14 +15,13 @@ set_voltage_domain -power VDD -ground VSS
 # Metal5 and TopMetal1 straps are the block's supply pins, and TopMetal2 is left to the top.
 define_pdn_grid -name core -pins {Metal5 TopMetal1}
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-# Each Metal5 strap lies on a rail of its own net, so no rail under it loses its vias to TopMetal1.
-# A via stack that ran the whole length of a rail would wall off Metal2 and Metal4, so each rail under a
-# Metal5 strap gets one short stack and is fed along its length through TopMetal1.
+# Every rail is fed by a via stack at each TopMetal1 strap of its net. The Metal5 straps run midway between
+# two rails, clear of the stacks, and join TopMetal1 at every crossing. A strap laid on a rail would take
+# that rail's stacks and leave it one array of four cuts for its whole length.
 set row_height 3.78
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch $strap_pitch \
-    -offset [expr {4 * $row_height - $strap_width / 2}] -spacing [expr {5 * $row_height - $strap_width}]
+    -offset [expr {4.5 * $row_height}] -spacing [expr {5 * $row_height - $strap_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
-add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -28,4 +28,4 @@ foreach mode $scene_modes {
     set_false_path -setup -from [all_clocks]
 }
 set_mode [lindex $scene_modes 0]
-source $rc_script
+corner_parasitics

@@ -24,6 +24,9 @@ foreach name [list $count_buffer $metric_buffer] {
 set rc_script $platform_dir/setRC.tcl
 
 # FLOORPLAN
+# Frozen at RTL freeze from the scan netlist at 62% utilization and a 1.5:1 die.
+set die_width 3010.56                    ;# 6230 sites and both margins
+set die_height 2007.18                   ;# 525 rows and both margins
 set utilization 0.62
 set utilization_tolerance 0.02            ;# also covers the design-rule buffers placed before detailed placement
 set aspect_ratio 1.5
@@ -37,6 +40,8 @@ set macro_halo 4.0
 set channel_height 150.0
 set channel_pin_strip 30.0              ;# beside each pin edge, left open for capture registers
 set clock_corridor 120.0
+set corridor_end_depth 100.0           ;# below the top SRAM row and above the bottom one
+set corridor_end_density 60            ;# percent
 set output_strip 150.0                   ;# east of the engine regions, for the output and a priori stages
 set min_routing_layer Metal1
 set max_routing_layer Metal5
@@ -85,14 +90,16 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8                ;# the Liberty fanout limit holds on clock nets too
-set clock_max_skew 0.15
+set clock_max_skew 0.10
+set clock_cluster_diameter 40.0          ;# um, a leaf net stays local
 set clock_sink_slew 0.15                ;# slow corner, aims register clock pins at typical under 150 ps
 set clock_trunk_rule clock_trunk
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_length 150.0            ;# a clock net this long that reaches no sink is trunk
-set capture_lag_cell sg13g2_buf_2
 set side_buffer sg13g2_buf_2
-set capture_lag 0.2
+set early_leaf_cell sg13g2_buf_2
+set gate_driver sg13g2_buf_8
+set early_leaf_window 0.12            ;# slow corner, below the mean of all sinks
 
 # TIMING REPAIR
 set setup_margin 0.05

@@ -21,17 +21,19 @@ step() {
         echo "FAIL $name ($((SECONDS - start)) s)"
         tail -n 30 "build/ci/$name.log"
     fi
-    grep -h -E '^(SIGNOFF|SCAN|XPROP|EQUIVALENCE|SELFCHECK|CASES|FLOORPLAN|ROUTE|CLOCKS?|SLEW)\b|PASS|FAIL' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
+    grep -h -E '^(SIGNOFF|SCAN|XPROP|EQUIVALENCE|SELFCHECK|CASES|FLOORPLAN|GRID|ROUTE|CLOCKS?|SLEW|SWITCHOVER)\b|PASS|FAIL' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
 # FUNCTION
 step model make model-check
 step unit make unit
 step function make signoff-function
+step switchover make switchover
 
 # LAYOUT
 step place make place timing picture
 step floorplan make check-floorplan
+step grid make check-grid
 step early make early
 
 # ROUTING
