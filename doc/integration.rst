@@ -1,12 +1,77 @@
 Cuprite-SISO integration notes
 ==============================
 
-Cuprite-SISO is delivered as one hardened block, ``cuprite_siso``, of about
-3.2 x 2.15 mm with its power pins on TopMetal1. It sits between the front end
-on its west edge and the outer decoder's interleaver on its east edge, and is
-programmed over the chip's register ring on its south edge. The ports,
-registers and protocols are specified in ``doc/interface.rst``. These notes list
-what the chip must provide around the block.
+Cuprite-SISO is delivered as one hardened block, ``cuprite_siso``, of
+3010.56 x 2007.18 um with its power pins on TopMetal1. It sits between the
+front end on its west edge and the outer decoder's interleaver on its east
+edge, and is programmed over the chip's register ring on its south edge. The
+ports, registers and protocols are specified in the interface specification
+(Cuprite-SISO interface). These notes list what the chip must provide around
+the block and what the hand-off views contain.
+
+Figures in these notes come from the routed layout of run r08, taken from a
+kept copy of that layout. They will be refreshed from the final layout
+together with the committed views.
+
+Pins
+----
+
+Signal pins are 0.72 x 0.20 um shapes on Metal3 on the west and east edges and
+0.20 x 0.72 um shapes on Metal2 on the south edge. Positions are along the
+edge, from the block's lower left corner. The north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+     - Pins
+   * - West
+     - Metal3
+     - ``tc_phase[11:0]``, ``cnt_data[63:0]``, ``cnt_first``, ``cnt_valid``,
+       ``tc_valid``, ``cnt_ready``
+     - y 238.56 to 309.12
+     - 80
+   * - East
+     - Metal3
+     - ``apr_valid``, ``apr_ready``, ``apr_first``
+     - y 690.48 to 698.88
+     - 3
+   * - East
+     - Metal3
+     - ``apr_data[79:0]``, ``ext_data[95:0]``, ``ext_first``, ``ext_last``,
+       ``ext_valid``, ``ext_ready``
+     - y 750.12 to 1360.80
+     - 180
+   * - South
+     - Metal2
+     - ``scan_in[7:0]``
+     - x 30.72 to 37.44
+     - 8
+   * - South
+     - Metal2
+     - ``scan_en``
+     - x 1368.00
+     - 1
+   * - South
+     - Metal2
+     - ``scan_out[7:0]``, ``ring_out[7:0]``, ``ring_out_start``,
+       ``ring_in[7:0]``, ``ring_in_start``, ``rst_ring_n``, ``rst_core_n``,
+       ``scan_mode``
+     - x 1497.60 to 1578.24
+     - 29
+   * - South
+     - Metal2
+     - ``clk_a``, ``clk_b``, ``clk_ring``, ``clk_scan``
+     - x 1609.92 to 1612.80
+     - 4
+   * - Over the die
+     - TopMetal1
+     - ``VDD``, ``VSS``
+     - straps, see Power
+     - 2
 
 Neighbours
 ----------
@@ -31,29 +96,179 @@ handshake idle, and the neighbours take part in it:
 * The front end starts every codeword with ``cnt_first``. It takes
   ``tc_phase`` on the cycle of ``tc_valid``, which has no ready.
 
-Register ring
--------------
+Port timing
+-----------
 
-A message carries no node field, so the block's node decodes every message
-that reaches it. It must be the only register node on its ring, or the chip's
-ring must route to it only the messages meant for it. The node adds exactly one
-clk_ring cycle of latency. Both resets must be held low for at least 160 ns.
+The block is timed against budgets at its ports, which count from the mean
+clock arrival at the block's port registers. Inputs are driven by an
+sg13g2_buf_4, clocks by an sg13g2_buf_8, and outputs carry 20 fF. The SDC
+views hold these budgets with every exception and its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - func_a (9.009 ns)
+     - func_b (10.417 ns)
+   * - ``cnt_data``, ``cnt_first``, ``cnt_valid`` in, ``cnt_ready`` out
+     - clk_core
+     - 3.6 ns
+     - 4.2 ns
+   * - ``tc_phase``, ``tc_valid`` out
+     - clk_core
+     - 4.054 ns (45%)
+     - 4.688 ns (45%)
+   * - ``apr_`` and ``ext_`` ports, both directions
+     - clk_core
+     - 4.5045 ns (50%)
+     - 5.2085 ns (50%)
+   * - ``ring_`` ports, both directions
+     - clk_ring
+     - 16 ns
+     - 16 ns
+   * - ``scan_in`` in, ``scan_out`` out
+     - clk_core
+     - 3.604 ns (40%)
+     - 4.167 ns (40%)
+
+Every port has a minimum delay of 0. The resets are asynchronous. Their
+release is bounded by a maximum delay of one core period to the synchronizers
+of every domain, with no hold check.
+
+The Liberty views give these figures at the block's pins, counted from an edge
+at the clock pin, for a zero slew at the pins and the 20 fF load. Setup and
+hold are the worst over the bits of each group, in ns. Clock to output is
+given as a top reads it with the modes' 5% derate, so the late figure is the
+largest and the early figure the smallest over the group. func_b reads within
+2 ps of func_a at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (func_a)
+     - Figure
+     - slow
+     - typ
+     - fast
+   * - ``cnt_data``, ``cnt_first``, ``cnt_valid``
+     - setup / hold
+     - -1.015 / 1.758
+     - -0.621 / 1.062
+     - -0.391 / 0.671
+   * - ``apr_data``, ``apr_first``, ``apr_valid``
+     - setup / hold
+     - -1.091 / 1.772
+     - -0.680 / 1.090
+     - -0.449 / 0.694
+   * - ``ext_ready``
+     - setup / hold
+     - 1.217 / 1.609
+     - 0.678 / 0.990
+     - 0.374 / 0.644
+   * - ``ring_in``, ``ring_in_start``
+     - setup / hold
+     - 2.311 / 0.166
+     - 1.385 / 0.113
+     - 0.855 / 0.085
+   * - ``cnt_ready``
+     - clock to output, late / early
+     - 5.028 / 4.447
+     - 2.989 / 2.633
+     - 1.847 / 1.639
+   * - ``tc_phase``, ``tc_valid``
+     - clock to output, late / early
+     - 4.566 / 3.689
+     - 2.741 / 2.208
+     - 1.711 / 1.399
+   * - ``apr_ready``, ``ext_data``, ``ext_first``, ``ext_last``, ``ext_valid``
+     - clock to output, late / early
+     - 4.624 / 3.109
+     - 2.765 / 1.926
+     - 1.726 / 1.248
+   * - ``ring_out``, ``ring_out_start``
+     - clock to output, late / early
+     - 1.752 / 1.489
+     - 1.081 / 0.922
+     - 0.708 / 0.603
+
+The large hold figures and the negative setup figures come from the clock
+insertion delay inside the block, which the short data paths from the pins to
+the port registers do not have. The neighbours'
+trees must therefore reach their own port registers with a matching latency.
 
 Clocks
 ------
 
-clk_a, clk_b, clk_ring and clk_scan enter on the south edge, and the block is
-timed with each driven by an sg13g2_buf_8. Insertion delay inside the block is at most 3.0 ns to every
-register and SRAM clock pin in func_a and func_b at every corner, and the two
-modes agree within 0.2 ns. The port budgets count from the mean clock arrival
-at the block's port registers. The neighbours' clock trees must therefore reach
-their own port registers with the latency given in the block's Liberty views,
-within the same 0.2 ns in both modes. Measured latencies per mode will be
-recorded in ``runs/`` with the routed block.
+clk_a, clk_b, clk_ring and clk_scan enter on the south edge, next to each
+other. Insertion delay inside the block is at most 3.0 ns to every register
+and SRAM clock pin in func_a and func_b at every corner, and the two modes
+agree within 0.2 ns. The port budgets count from the mean clock arrival at the
+block's port registers, so the neighbours' clock trees must reach their own
+port registers with the latency that the block's Liberty views give (their
+minimum and maximum clock tree paths), within the same 0.2 ns in both modes.
 
-In scan_mode each of clk_a, clk_b and clk_ring is replaced by clk_scan at a test
-mux at the block's root. ``scan_mode`` is static during a test, and the eight
-chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+In scan_mode each of clk_a, clk_b and clk_ring is replaced by clk_scan at a
+test mux at the block's root. ``scan_mode`` is static during a test, and the
+eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+
+Clock insertion delay per mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The measured insertion delays, for registers and for SRAMs in each mode and at
+each corner, stand in the run record Insertion delay per mode, sections
+Registers and SRAMs. They will be quoted here from that record once it is
+taken on the final layout.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are active low. Each asserts at once and is
+released through two-stage synchronizers in every domain that it clears. The
+chip may drive them from any clock or none.
+
+* Each reset must be held low for at least 160 ns, alone or together with the
+  other. That is four clk_ring periods, the slowest clock that a reset must
+  clear.
+* A core reset alone returns the core to mode A with its ports closed. The ring
+  controller opens them by writing PORTS with 1, as after a switch.
+* A ring reset alone leaves the core and its mode as they are, and discards core
+  writes still queued in the ring node. APPLIED tells the controller which
+  writes landed.
+* No port accepts or offers a transfer while the logic behind it is in reset.
+
+What each reset does, alone and together, is specified in the interface
+specification (Cuprite-SISO interface, section Resets).
+
+Register ring
+-------------
+
+A message is four bytes on consecutive clk_ring cycles, with ``ring_in_start``
+on byte 0. It carries no node field, so the block's node decodes every message
+that reaches it. It must be the only register node on its ring, or the chip's
+ring must route to it only the messages meant for it. The node adds exactly
+one clk_ring cycle of latency. The message format, the register map and the
+rules for core writes are in the interface specification (Cuprite-SISO
+interface, sections Register ring, Register map and Core writes).
+
+Keep-outs and routing layers
+----------------------------
+
+The block routes signals on Metal1 to Metal5 and its grid on Metal5 and
+TopMetal1. The LEF view closes each of Metal1 to Metal5 and TopMetal1 over
+the whole die, so the top may route over the block only on TopMetal2 and must
+reach the signal pins from outside the outline. TopMetal2 is free over the
+whole block, and the top's power straps on it feed the block (see Power).
+
+SRAM test pins
+--------------
+
+The twelve SRAMs have no test port at the block's boundary. In each SRAM
+wrapper the BIST port is tied inactive (``A_BIST_EN``, ``A_BIST_MEN``,
+``A_BIST_WEN`` and ``A_BIST_REN`` at 0, with the BIST clock, address, data
+and mask at 0), the bit mask ``A_BM`` is tied to all ones, and ``A_DLY`` is
+tied to 1. The SRAMs are therefore not testable from the chip, and the scan
+chains stop at their pins.
 
 Power
 -----
@@ -76,55 +291,118 @@ for the top.
 Hand-off views
 --------------
 
-``make`` builds each view from the routed block. None of them is built yet.
+``make views`` writes every view from the routed layout, and ``make
+check-views`` holds the LEF and the Liberty views to it. The LEF, Liberty and
+SDC views are small text views that a top can take, so the repository keeps
+copies in ``views/``, each with a first line that names its generator. ``make
+views-commit`` refreshes them from a build. The GDS, the netlist and the SPEF
+stay in the build folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
+     - Use
+     - Check
    * - GDS
-     - Merged layout with the kit's cells and SRAMs
+     - Merged layout with the kit's cells and SRAMs, for the chip's GDS
+     - DRC and LVS at sign-off, with the SRAMs as the kit's layouts
    * - LEF
-     - Abstract with signal pins on the block's edges (Metal2 and Metal3), power
-       pins on TopMetal1, and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - One timing model per functional mode (func_a, func_b), each at the slow,
-       typical and fast corners
+     - Abstract for the top's floorplan and router: size, pins, obstructions
+     - check-views: size, pin names, directions, shapes, layers and edges
+       equal to the routed DEF, and each layer that the DEF uses closed over
+       the whole die and no other
+   * - Liberty (func_a, func_b at slow, typ and fast)
+     - Timing model for the top's static timing in each functional mode
+     - check-views: every setup, hold and clock-to-output figure against flat
+       timing of the routed block at its corner and mode
    * - Netlist
-     - Final Verilog netlist with scan chains and the clock tree
-   * - SPEF
-     - Parasitics per corner, slow with maximum RC and fast with minimum RC
-   * - SDC
-     - Constraints per mode (func_a, func_b, scan_shift), each exception with
-       its reason
+     - Final Verilog netlist with the scan chains and the clock tree, for
+       simulation and flat timing at the top
+     - Equivalence with the RTL and the scan shift simulation
+   * - SPEF (slow, typ, fast)
+     - Parasitics of the routed block at each RC corner, slow with maximum and
+       fast with minimum RC, for flat timing at the top
+     - The flow's own extraction, written once for each RC corner. The Liberty
+       check times the routed block with them
+   * - SDC (func_a, func_b, scan_shift)
+     - The mode's constraints with every exception and its reason, made
+       standalone by taking in the clock unit's queries
+     - Same text as the constraints that sign-off judges
 
-Pins
-----
+Each timing model is written in a session with one corner loaded, because the
+fast model takes the slow clock-to-output when several corners are loaded. It
+is written from a copy of the mode's constraints without ``set_driving_cell``,
+since the driving cell's delay would otherwise be counted into every arc. A top
+must note these conventions of the models:
+
+* Setup and hold figures include the modes' 5% derate (early 0.95, late 1.05)
+  and no clock uncertainty. The top adds its own uncertainty.
+* Clock-to-output tables carry no derate, so the top derates them as any cell.
+  Each output has two clock-to-output groups: the one with an ``sdf_cond``
+  holds the early delays and the other the late ones.
+* The resets' arcs time their release as recovery against each clock. The
+  block's actual bound is the maximum delay to the synchronizers in the SDC
+  view, and the top should time the resets from that.
+* Paths that end at a synchronizer's first stage are left out of the models.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Flat timing for the Liberty check is the routed DEF with the corner's SPEF and
+the mode's constraints in an OpenROAD session, with the same copy of the
+constraints as the model and no clock uncertainty. Each port takes a zero
+delay against the clock of its arcs, and a model figure passes within 1% or
+10 ps of the flat one. Ports held by case analysis (``scan_mode``,
+``scan_en``) and the resets are listed and not compared. A port that flat
+timing reaches and the model lacks is a mismatch.
+
+On the r08 layout the LEF check passes and the models of the fast corner pass.
+At the slow and typical corners a few ring outputs miss:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Pins
-   * - West, lower part
-     - ``cnt_data[63:0]``, ``cnt_first``, ``cnt_valid``, ``cnt_ready``,
-       ``tc_phase[11:0]``, ``tc_valid``
-     - 80
-   * - East
-     - ``apr_data[79:0]``, ``apr_first``, ``apr_valid``, ``apr_ready``,
-       ``ext_data[95:0]``, ``ext_first``, ``ext_last``, ``ext_valid``,
-       ``ext_ready``
-     - 183
-   * - South, west part
-     - ``ring_in[7:0]``, ``ring_in_start``, ``ring_out[7:0]``,
-       ``ring_out_start``, ``rst_core_n``, ``rst_ring_n``, ``scan_mode``,
-       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 38
-   * - South, near the centre
-     - ``clk_a``, ``clk_b``, ``clk_ring``, ``clk_scan``
-     - 4
-   * - North
-     - none
-     - 0
+   * - Model
+     - Figures compared
+     - Largest difference
+     - Result
+   * - func_a slow
+     - 1188
+     - -26.5 ps (``tc_phase[0]``, 0.6%)
+     - FAIL: ``ring_out_start`` and ``ring_out[1:0]``, 5 figures, up to 1.1%
+   * - func_a typ
+     - 1188
+     - -15.6 ps
+     - FAIL: ``ring_out_start``, 2 figures
+   * - func_a fast
+     - 1188
+     - -8.2 ps
+     - PASS
+   * - func_b slow, typ, fast
+     - 1188 each
+     - -26.8, -15.8, -8.3 ps
+     - as func_a
+
+Every clock-to-output figure of the models is low by 5 to 27 ps. The models
+give each output pin 1.0 fF of capacitance, while the routed wire from the
+output driver to the pin carries more (4.1 fF on ``ring_out_start``), and the
+missing delay matches that difference. It is 1.1% of the short ring outputs
+and under 1% elsewhere. Until the models carry the wire, a top should keep
+30 ps of margin on clock-to-output from the block.
+
+The check was seen to fail on bad inputs. A LEF with one pin moved by 0.48 um
+and the Metal5 obstruction taken out, and a typical model put in place of the
+slow one, each gave VIEWS FAIL with the pin, the layer and the figures named.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The inside of the SRAMs in DRC and LVS, which are taken as the kit delivers
+  them.
+* The models at slews other than zero and at loads other than 20 fF, and their
+  clock tree paths, pulse widths and minimum periods.
+* Timing of the resets through the models, and the scan_shift mode, which has
+  no model.
+* The SPEF views against another extraction, and the GDS against the LEF.
+* Antenna figures in the LEF, which the top's router reads as written.
