@@ -71,6 +71,9 @@
   int apr_edge_key;
   int ext_edge_key;
   bit idle_ports;                        // bench side idles every handshake
+  bit apr_withheld;                      // no a priori word offered
+  bit direct_ports;                      // a test task drives the handshakes itself
+  int direct_transfer_cycle;             // core cycle of the last transfer while driven directly
 
   // PORT STATE CHECKS
   bit ports_closed_expected;
@@ -118,6 +121,9 @@
     apr_lead_taken = 0;
     edge_stalls = 0;
     idle_ports = 0;
+    apr_withheld = 0;
+    direct_ports = 0;
+    direct_transfer_cycle = -1;
     ports_closed_expected = 0;
     closed_reported = 0;
     withdraw_ok = 1;
@@ -464,7 +470,7 @@
     apr_first = 1'b0;
     apr_offer_junk = 0;
     apr_offer_lead = 0;
-    if (idle_ports)
+    if (idle_ports || apr_withheld)
       return;
     if (pass_head < pass_tail) begin
       if (pass_word == 0 && apr_lead_key != pass_head) begin
@@ -562,16 +568,21 @@
     cnt_taken = (cnt_valid === 1'b1) && (cnt_ready_seen === 1'b1);
     apr_taken = (apr_valid === 1'b1) && (apr_ready_seen === 1'b1);
     ext_taken = (ext_valid_seen === 1'b1) && (ext_ready === 1'b1);
-    if (cnt_taken)
-      cnt_accepted();
-    if (apr_taken)
-      apr_accepted();
-    if (ext_taken)
-      ext_accepted();
+    if (direct_ports) begin
+      if (cnt_taken || apr_taken || ext_taken)
+        direct_transfer_cycle = core_cycle;
+    end else begin
+      if (cnt_taken)
+        cnt_accepted();
+      if (apr_taken)
+        apr_accepted();
+      if (ext_taken)
+        ext_accepted();
+    end
 
     // A lost word stops the core for good, so a long silence with work queued ends the run early.
     if (cnt_taken || apr_taken || ext_taken || tc_valid === 1'b1 || decoded_count() == decode_tail ||
-        ports_closed_expected || idle_ports || rst_core_n !== 1'b1)
+        ports_closed_expected || idle_ports || direct_ports || rst_core_n !== 1'b1)
       last_progress_cycle = core_cycle;
     else if (core_cycle - last_progress_cycle > 10000)
       fatal("no transfer on any port for 10000 cycles with codewords still expected");
@@ -616,9 +627,11 @@
     ext_data_seen = ext_data;
     tc_valid_seen = tc_valid;
 
-    drive_cnt(cnt_taken);
-    drive_apr(apr_taken);
-    drive_ext_ready();
+    if (!direct_ports) begin
+      drive_cnt(cnt_taken);
+      drive_apr(apr_taken);
+      drive_ext_ready();
+    end
   endtask
 
   always @(posedge clk_tb) begin

@@ -218,6 +218,183 @@
     open_ports();
   endtask
 
+  // RESTART ON A STEPPED CLK_A
+  // Two rising edges release the clk_a synchronizer, two falling edges pass the A enable, and only then
+  // does clk_core start, whose own synchronizer takes two more edges. So no status snapshot can leave the
+  // core before the sixth rising edge of clk_a after a core reset, and a core whose clock ran on through
+  // the reset answers sooner.
+  localparam int RESTART_EDGES = 6;
+  localparam int RESTART_EDGES_MOST = 12;
+
+  task automatic step_clock_a();
+    hold_a = 0;
+    wait (clk_a === 1'b1);
+    hold_a = 1;
+    wait (clk_a === 1'b0);
+  endtask
+
+  task automatic restart_stepped();
+    logic [15:0] value;
+    logic [7:0] response;
+    int tries;
+    int first_answer;
+    agent_hold = 1;
+    hold_a = 1;
+    #(2.0 * period_a);
+    note("core reset with clk_a stopped");
+    pulse_core_reset(RESET_MIN);
+
+    // the node must see the release before the clock moves
+    response = RESP_DONE;
+    for (tries = 0; tries < 8 && response !== RESP_RETRY; tries++)
+      ring_read(REG_STATUS, value, response);
+    if (response !== RESP_RETRY)
+      error($sformatf("STATUS answered %h (%h) with clk_a stopped since the core reset", response, value));
+
+    // one clk_a period at a time, with the ring given time to mirror any snapshot in between
+    first_answer = 0;
+    for (int edges = 1; edges <= RESTART_EDGES_MOST && first_answer == 0; edges++) begin
+      step_clock_a();
+      repeat (4)
+        @(posedge clk_ring_tb);
+      ring_read(REG_STATUS, value, response);
+      if (response === RESP_DONE)
+        first_answer = edges;
+    end
+    if (first_answer == 0)
+      error($sformatf("STATUS still unanswered %0d clk_a edges after a core reset", RESTART_EDGES_MOST));
+    else if (first_answer < RESTART_EDGES)
+      error($sformatf("STATUS answered after %0d clk_a edges of a restart, the core clock cannot run before %0d",
+                      first_answer, RESTART_EDGES));
+    note($sformatf("first STATUS answer %0d clk_a edges after the core reset", first_answer));
+
+    hold_a = 0;
+    wait_status(8'h2F, 8'h01, 20, "after a stepped restart", value);
+    confirm_applied("after a stepped restart");
+    agent_hold = 0;
+    open_ports();
+  endtask
+
+  // IDLE REPORTS ON A STEPPED CLK_A
+  // With clk_a stepped and STATUS read after every edge, a value that differs from the one read after the
+  // edge before was taken at the edge just made, and must not report the core idle if that edge moved a
+  // word. PORTS is closed and reopened in each round while one port offers a junk word on every other
+  // edge. A round lasts an odd number of edges, so the closing edge meets each offer phase and, over ten
+  // rounds, each phase of the snapshot handshake.
+  localparam int IDLE_ROUNDS = 10;
+  localparam int CLOSE_EDGES = 12;
+  localparam int OPEN_EDGES = 10;
+
+  task automatic step_and_wait(input int ring_cycles);
+    step_clock_a();
+    repeat (ring_cycles)
+      @(posedge clk_ring_tb);
+  endtask
+
+  task automatic offer_junk(input bit count_port, input bit offer);
+    if (count_port) begin
+      cnt_valid = offer;
+      cnt_first = 1'b0;
+      cnt_data = random_wide();
+    end else begin
+      apr_valid = offer;
+      apr_first = 1'b0;
+      apr_data = {random_byte(), random_byte(), random_wide()};
+    end
+  endtask
+
+  task automatic idle_reports_stepped(input bit count_port, input string where);
+    logic [15:0] value;
+    logic [15:0] previous;
+    logic [7:0] response;
+    bit known;
+    int judged;
+    judged = 0;
+    for (int round = 0; round < IDLE_ROUNDS; round++) begin
+      known = 0;
+      ring_write(REG_PORTS, 16'h0000, response);
+      if (response !== RESP_DONE)
+        error($sformatf("%s: PORTS 0 answered %h", where, response));
+      for (int edges = 0; edges < CLOSE_EDGES; edges++) begin
+        offer_junk(count_port, core_cycle % 2 == 1);
+        step_and_wait(4);
+        ring_read(REG_STATUS, value, response);
+        if (response === RESP_DONE) begin
+          if (known && value !== previous) begin
+            judged++;
+            if (value[0] && direct_transfer_cycle == core_cycle)
+              error($sformatf("%s: STATUS %h reports the core idle, taken at the edge of a transfer", where, value));
+          end
+          previous = value;
+        end
+        known = response === RESP_DONE;
+      end
+      offer_junk(count_port, 1'b0);
+      if (cnt_ready !== 1'b0 || apr_ready !== 1'b0)
+        error($sformatf("%s: ports still open %0d clk_a edges after PORTS 0", where, CLOSE_EDGES));
+      ring_write(REG_PORTS, 16'h0001, response);
+      if (response !== RESP_DONE)
+        error($sformatf("%s: PORTS 1 answered %h", where, response));
+      repeat (OPEN_EDGES + 1)
+        step_and_wait(5);
+      if ((count_port ? cnt_ready : apr_ready) !== 1'b1)
+        error($sformatf("%s: port not open again %0d clk_a edges after PORTS 1", where, OPEN_EDGES));
+    end
+    note($sformatf("%s: %0d new snapshots judged on a stepped clk_a", where, judged));
+    if (judged < IDLE_ROUNDS)
+      error($sformatf("%s: only %0d new snapshots seen on a stepped clk_a", where, judged));
+  endtask
+
+  // The count port is ready on an empty bank, and three a priori words fill their buffer so that only the
+  // count port can hold the core busy.
+  task automatic idle_reports_count();
+    int taken;
+    agent_hold = 1;
+    hold_a = 1;
+    #(2.0 * period_a);
+    direct_ports = 1;
+    taken = 0;
+    for (int edges = 0; edges < 20 && taken < 3; edges++) begin
+      apr_valid = apr_ready;
+      apr_first = taken == 0;
+      apr_data = {random_byte(), random_byte(), random_wide()};
+      step_and_wait(1);
+      if (direct_transfer_cycle == core_cycle)
+        taken++;
+    end
+    apr_valid = 1'b0;
+    apr_first = 1'b0;
+    repeat (4)
+      step_and_wait(1);
+    if (taken != 3 || apr_ready !== 1'b0 || cnt_ready !== 1'b1)
+      fatal($sformatf("idle reports: %0d a priori words taken, apr_ready %b cnt_ready %b", taken, apr_ready,
+                      cnt_ready));
+    idle_reports_stepped(1, "idle reports, count port");
+    direct_ports = 0;
+    hold_a = 0;
+    agent_hold = 0;
+  endtask
+
+  // The lanes wait for a priori words in the second iteration while the next codeword fills the other bank,
+  // so only the a priori port can hold the core busy. Junk words without apr_first are dropped.
+  task automatic idle_reports_apr(input int case_id);
+    apr_withheld = 1;
+    stream(case_id, 0, 2);
+    wait_feed(feed_tail - 1, SYMBOLS);
+    wait_ext(0, 2, 0);
+    wait_core_cycles(20);
+    if (cnt_ready !== 1'b0 || apr_ready !== 1'b1 || ext_valid !== 1'b0)
+      fatal($sformatf("idle reports: cnt_ready %b apr_ready %b ext_valid %b with both banks busy", cnt_ready, apr_ready,
+                      ext_valid));
+    hold_a = 1;
+    #(2.0 * period_a);
+    direct_ports = 1;
+    idle_reports_stepped(0, "idle reports, a priori port");
+    direct_ports = 0;
+    hold_a = 0;
+    apr_withheld = 0;
+  endtask
+
   // CLOCK SWITCH
   // The bench idles its side of every handshake around the MODE write and moves its own port clock only
   // once the core reports the switch done, idle and with the ports closed.
@@ -441,6 +618,10 @@
     note("core reset during fill");
     core_reset_and_recover(RESET_MIN, standard, 1, 0);
     wait_decoded(1, "last recovery");
+    idle_reports_count();
+    restart_stepped();
+    idle_reports_apr(retable);
+    wait_decoded(2, "after the idle reports");
     final_checks();
   endtask
 
