@@ -5,9 +5,9 @@
 # -clone_clock_gates lets the tree builder copy a clock gate where equivalence can still prove the copy.
 # repair_clock_tree then takes back the skew that the builder left over its bound.
 proc build_clock_tree {} {
-    global clock_buffers clock_root_buffer clock_cluster_size clock_cluster_diameter clock_buffer_distance clock_max_skew clock_sink_slew
+    global clock_buffers clock_root_buffer clock_cluster_size clock_cluster_diameter clock_max_skew clock_sink_slew
     clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
-        -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+        -sink_clustering_max_diameter $clock_cluster_diameter \
         -max_skew $clock_max_skew -max_slew $clock_sink_slew -clone_clock_gates -apply_ndr none
     repair_clock_tree -max_skew $clock_max_skew -no_timing -rounds 4 -more_rounds
 }
@@ -27,9 +27,9 @@ proc repair_routed_clock_tree {} {
         -route_args "-bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer"
 }
 
-proc repair_routed_hold {margin} {
+proc repair_routed_hold {margin setup_margin} {
     global rcx_rules min_routing_layer max_routing_layer
-    repair_routed_timing -hold_margin $margin -design_args "-cap_margin 10 -slew_margin 10" \
+    repair_routed_timing -hold_margin $margin -setup_margin $setup_margin -design_args "-cap_margin 10 -slew_margin 10" \
         -extract_args "-ext_model_file $rcx_rules -lef_res" \
         -route_args "-bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer"
 }
