@@ -112,7 +112,12 @@ $(FLOW)/stamps/detail_route: $(FLOW)/9_global_route.odb flow/detail_route.tcl $(
 $(FLOW)/10_routed.odb: $(FLOW)/stamps/detail_route
 	$(call layout,detail_route)
 
-$(FLOW)/stamps/final: $(FLOW)/10_routed.odb flow/final.tcl $(ROUTE_COMMON) FORCE
+$(FLOW)/stamps/eco: $(FLOW)/10_routed.odb flow/eco.tcl $(ROUTE_COMMON) FORCE
+	$(stamp)
+$(FLOW)/11_eco.odb: $(FLOW)/stamps/eco
+	$(call layout,eco)
+
+$(FLOW)/stamps/final: $(FLOW)/11_eco.odb flow/final.tcl $(ROUTE_COMMON) FORCE
 	$(stamp)
 $(FINAL_DEF): $(FLOW)/stamps/final
 	$(call layout,final)

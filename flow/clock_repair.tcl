@@ -21,7 +21,13 @@ if {[llength [$scan_clock getITerms]] > 1 || ![string match sg13g2_buf_* [[[[lin
 }
 
 # REPAIR
+# scan_en is constant in every mode, so no repair sees its nets, and moving the clock gates stretched some
+# of them. The design rules are repaired once with the enable free in scan capture.
+set_mode scan_capture
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_mode [lindex $scene_modes 0]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -158,13 +158,12 @@ foreach side {a b} {
 }
 
 # TRUNK
-# Long clock nets that reach no sink keep to Metal4 and Metal5 at twice the width and spacing.
-create_ndr -name $clock_trunk_rule -width *2 -spacing *2
+# Long clock nets that reach no sink keep to Metal4 and Metal5. They keep the default width, because a
+# wider wire still takes single-cut vias of 20 ohm, and the extractions read such nets far apart.
 set trunk 0
 foreach entry [clock_network $block] {
     lassign $entry net level leaf
     if {$leaf || [net_length $net] < $clock_trunk_length} continue
-    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
     route_net_on_layers [$net getName] $clock_trunk_layers
     incr trunk
 }

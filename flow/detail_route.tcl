@@ -15,10 +15,11 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 repair_routed_clock_tree
 
 # ROUTED REPAIR
-# Hold is judged again on extracted wires, and what misses is mended and routed again. This extraction has
-# the nominal capacitance, and the fast corner's 0.88 at sign-off takes about 0.05 ns of hold, so the margin
-# is wider than the one kept at sign-off.
-repair_routed_hold $signoff_hold_margin
+# Setup and hold are judged again on extracted wires, and what misses is mended and routed again. This
+# extraction has the nominal capacitance, and sign-off's 1.12 at the slow corner takes about 0.1 ns of setup
+# from the core reset's release, its 0.88 at the fast corner about 0.05 ns of hold, so both margins are
+# wider than the ones kept at sign-off.
+repair_routed_hold $signoff_hold_margin $routed_setup_margin
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $report_dir/route_drc.rpt -check_only
 check_routed_wiring

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/timing_summary.tcl
 set ::clock_tree_built 1
-set stage_input $build_dir/10_routed.odb
+set stage_input $build_dir/11_eco.odb
 set scene_modes $signoff_modes
 set scene_corners {slow typ fast}
 source flow/read_scenes.tcl

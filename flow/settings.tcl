@@ -93,7 +93,6 @@ set clock_cluster_size 8                ;# the Liberty fanout limit holds on clo
 set clock_max_skew 0.10
 set clock_cluster_diameter 40.0          ;# um, a leaf net stays local
 set clock_sink_slew 0.15                ;# slow corner, aims register clock pins at typical under 150 ps
-set clock_trunk_rule clock_trunk
 set clock_trunk_layers Metal4-Metal5
 set clock_trunk_length 150.0            ;# a clock net this long that reaches no sink is trunk
 set side_buffer sg13g2_buf_2
@@ -104,8 +103,10 @@ set early_leaf_window 0.12            ;# slow corner, below the mean of all sink
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.1                     ;# SRAM input hold at the slow corner needs it
+set routed_setup_margin 0.15             ;# nominal capacitance in the routed repairs, 1.12 times at sign-off
 set routed_hold_margin 0.15             ;# extraction takes about 0.07 ns off the estimate of global routes
 set signoff_hold_margin 0.2             ;# kept on extracted wires for the RC corners of sign-off
+set eco_hold_margin 0.08                ;# on each corner's own parasitics, for what sign-off's extraction reads apart
 
 # ROUTING
 # Metal4 keeps every track, because upright wires through the 20 um gaps between SRAMs need it.
