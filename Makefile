@@ -3,6 +3,7 @@ include tools/tools.mk
 
 DESIGN := cuprite_siso
 FLOW ?= build/flow
+CORNERS := slow typ fast
 COMMANDS := $(FLOW)/stamps/commands
 RTL ?= $(sort $(wildcard rtl/*.v))
 MODES := func_a func_b scan_shift scan_capture
@@ -17,7 +18,7 @@ export FLOW_BUILD := $(FLOW)
 synth: $(NETLIST)
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/6_placed.odb
-route: $(FLOW)/$(DESIGN).def
+route: $(FLOW)/$(DESIGN).def $(FLOW)/reports/final.summary
 gds: $(FLOW)/$(DESIGN).gds
 routed-picture: $(FLOW)/routed.png
 timing: $(MODES:%=$(FLOW)/reports/%.summary)
@@ -36,7 +37,7 @@ endef
 # The tool commands that the stages run are a stamp of their own, so that other changes to the make
 # include leave built stages alone.
 $(COMMANDS): FORCE
-	@mkdir -p $(@D)
+	$(shell mkdir -p $(@D))
 	$(file >$@.new,$(value synthesize) $(value layout))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -112,7 +113,15 @@ $(FLOW)/stamps/detail_route: $(FLOW)/9_global_route.odb flow/detail_route.tcl $(
 $(FLOW)/10_routed.odb: $(FLOW)/stamps/detail_route
 	$(call layout,detail_route)
 
-$(FLOW)/stamps/eco: $(FLOW)/10_routed.odb flow/eco.tcl $(ROUTE_COMMON) FORCE
+# OpenROAD extracts the routed layout as sign-off does, and the ECO stage reads that.
+ROUTED_SPEFS := $(CORNERS:%=$(FLOW)/10_routed_%.spef)
+$(FLOW)/10_routed.def: $(FLOW)/10_routed.odb ;
+$(FLOW)/stamps/routed_extract: $(FLOW)/10_routed.def flow/extract.tcl flow/settings.tcl flow/corners.tcl FORCE
+	$(stamp)
+$(ROUTED_SPEFS) &: $(FLOW)/stamps/routed_extract
+	LAYOUT=$(FLOW)/10_routed.def STEM=$(FLOW)/10_routed openroad -no_splash -exit flow/extract.tcl > $(FLOW)/logs/routed_extract.log 2>&1
+
+$(FLOW)/stamps/eco: $(FLOW)/10_routed.odb $(ROUTED_SPEFS) flow/eco.tcl $(ROUTE_COMMON) FORCE
 	$(stamp)
 $(FLOW)/11_eco.odb: $(FLOW)/stamps/eco
 	$(call layout,eco)
@@ -121,7 +130,30 @@ $(FLOW)/stamps/final: $(FLOW)/11_eco.odb flow/final.tcl $(ROUTE_COMMON) FORCE
 	$(stamp)
 $(FINAL_DEF): $(FLOW)/stamps/final
 	$(call layout,final)
-$(FLOW)/$(DESIGN).v $(FLOW)/$(DESIGN).spef $(FLOW)/reports/final.summary: $(FINAL_DEF) ;
+$(FLOW)/$(DESIGN).v: $(FINAL_DEF) ;
+
+# FINAL PARASITICS AND TIMING
+# The final layout is extracted and timed as sign-off does it, one OpenROAD session for each mode and
+# corner, so the flow's last figures are comparable with sign-off's.
+FINAL_SPEFS := $(CORNERS:%=$(FLOW)/$(DESIGN)_%.spef)
+$(FLOW)/stamps/final_extract: $(FINAL_DEF) flow/extract.tcl flow/settings.tcl flow/corners.tcl FORCE
+	$(stamp)
+$(FINAL_SPEFS) $(FLOW)/$(DESIGN).spef &: $(FLOW)/stamps/final_extract
+	LAYOUT=$(FINAL_DEF) STEM=$(FLOW)/$(DESIGN) openroad -no_splash -exit flow/extract.tcl > $(FLOW)/logs/final_extract.log 2>&1
+
+REPORT_MODES := func_a func_b scan_shift
+$(FLOW)/stamps/report: $(FINAL_SPEFS) flow/report.tcl scripts/read_layout.tcl constraints/clock_unit.tcl $(REPORT_MODES:%=constraints/%.sdc) FORCE
+	$(stamp)
+$(FLOW)/reports/final.summary: $(FLOW)/stamps/report
+	@mkdir -p $(@D)
+	@status=0; for corner in $(CORNERS); do ( for mode in $(REPORT_MODES); do \
+	    rm -f $(@D)/final_$${mode}_$$corner.line; \
+	    MODE=$$mode CORNER=$$corner openroad -no_splash -exit flow/report.tcl > $(FLOW)/logs/report_$${mode}_$$corner.log 2>&1; \
+	done ) & done; wait; \
+	for corner in $(CORNERS); do for mode in $(REPORT_MODES); do \
+	    cat $(@D)/final_$${mode}_$$corner.line 2>/dev/null || { echo "no final timing of $$mode at $$corner, see $(FLOW)/logs/report_$${mode}_$$corner.log"; status=1; }; \
+	done; done > $@.new; \
+	if [ $$status -ne 0 ]; then cat $@.new; rm -f $@.new; exit 1; fi; mv $@.new $@; cat $@
 
 # GDS
 # KLayout streams the routed DEF and merges the layouts of the kit's cells and SRAMs.
@@ -149,7 +181,6 @@ VIEW_SDC := $(foreach mode,$(VIEW_MODES) scan_shift,$(VIEWS)/$(DESIGN)_$(mode).s
 VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SDC) $(LAYOUT_FILES:%=$(VIEWS)/%) $(VIEWS)/$(DESIGN).gds
 views: $(VIEW_FILES)
 
-$(CORNER_SPEFS): $(FINAL_DEF) ;
 
 $(VIEWS)/model/%.sdc: constraints/%.sdc constraints/clock_unit.tcl
 	@mkdir -p $(@D)
@@ -206,7 +237,7 @@ check-route: $(FINAL_DEF)
 
 CLOCK_CORNERS := slow typ fast
 CLOCK_MODES := func_a func_b scan_shift
-check-clocks: $(FINAL_DEF)
+check-clocks: $(FINAL_DEF) $(FINAL_SPEFS)
 	@mkdir -p $(FLOW)/reports/clocks
 	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 	    for script in insertion_delay clock_slew; do \
@@ -215,7 +246,7 @@ check-clocks: $(FINAL_DEF)
 	        grep -E '(PASS|FAIL|INFO)  ' $$log || { echo "$$script $$mode $$corner FAIL: no result, see $$log"; status=1; }; \
 	    done; done; done; exit $$status
 
-check-capture: $(FINAL_DEF)
+check-capture: $(FINAL_DEF) $(FINAL_SPEFS)
 	@mkdir -p $(FLOW)/reports/clocks
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	    log=$(FLOW)/reports/clocks/capture_$$corner.log; \
@@ -398,10 +429,11 @@ power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
 	@git diff --quiet -- signoff/power_sources.toml || { echo "signoff/power_sources.toml changed: commit it"; exit 1; }
 
+# SIGNOFF_ARGS=--release runs the release bars.
 signoff: route gds views routed-picture
-	@status=0; for check in check-floorplan check-grid check-route check-clocks check-capture scan-sim xprop equiv bench-sim power-sources; do \
+	@status=0; for check in check-floorplan check-grid check-route check-clocks check-capture scan-sim xprop equiv bench-sim proofs switchover switchover-gate check-views power-sources; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; exit $$status
 
 # MUTANT PROOFS
 # Survivors of the mutant check that no test can kill are proved equal to the RTL wherever the interface

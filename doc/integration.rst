@@ -275,18 +275,21 @@ Power
 
 The block's grid has Metal1 rails, horizontal Metal5 straps and vertical
 TopMetal1 straps, 2.2 um wide with a VDD and a VSS strap every 75.6 um. The
-TopMetal1 straps are the block's power pins. TopMetal2 is left entirely to the
-top.
+Metal5 and TopMetal1 straps are the block's power pins. TopMetal2 is left
+entirely to the top.
 
-The feed points of the block are the crossings of the top's TopMetal2 straps
-with the block's TopMetal1 straps. The top must run a VDD and a VSS TopMetal2
-strap at least every 100 um, east to west across the whole block. Every
-TopMetal1 strap then has a feed point at least every 100 um along it, and no
-point of the grid is more than 50 um of TopMetal1 from one. This is the
-assumption under the block's IR-drop figure, which sign-off computes with a
-source at each of these crossings and holds to 3% per rail. The drop in the
-top's own grid down to the feed points adds to it and must fit the chip's share
-for the top.
+The top must feed the block at the crossings of its own TopMetal2 straps with
+the block's TopMetal1 straps. It must run a VDD and a VSS TopMetal2 strap at
+least every 100 um, east to west across the whole block, with a via to every
+TopMetal1 strap of the same net that it crosses. Every TopMetal1 strap then has
+a feed point at least every 100 um along it. Sign-off computes the block's
+static drop with an ideal source at each of these crossings.
+
+Of the 3% allowed on each rail, the block takes 2.4% (28.8 mV) at most,
+measured from those feed points, and keeps the rest for later ECOs. Its
+measured drop is far below that (see the README's table). The drop in the
+top's grid down to the feed points adds to the block's, and must fit the
+chip's own allowance for the top.
 
 Hand-off views
 --------------

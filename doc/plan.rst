@@ -735,6 +735,43 @@ fanout 8 reach far more than the 10,000 registers. A and B share the whole tree
 below the OR, so the A/B difference is set by the two root branches, which are
 placed as mirror images.
 
+Clock tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The tree is built in the clock-tree stage from the placed design. Each clock
+gate drives its branch through a buf_8 placed beside it, leaf clusters span at
+most 40 um, the builder's skew bound is 0.10 ns, and every clock buffer whose
+loads see more than 0.15 ns of slew at the slow corner is sized up. Leaves more
+than 0.12 ns ahead of the mean get one more buffer, except those of the clock
+unit, whose early clock gives the core reset's release its reach across the
+die. SRAM capture registers are clocked with their SRAM, because the read path
+keeps 0.87 ns of slack at the slow corner without a lag. After routing, the ECO
+stage reads OpenROAD's extraction and gives one more buffer to every leaf that
+arrives more than 0.40 ns ahead of the latest one.
+
+The spread comes from three groups of sinks:
+
+* Early: ungated registers near the root and along the south and west edges,
+  in the input, timing, output and a priori stages and the register node, and
+  the count buffers' SRAM clock pins, which sit one gate and one driver below
+  short trunk arms.
+* Late: registers behind the lane clock gates in the north-east and north-west
+  engine quarters, mainly each lane's branch stage, and the metric buffers'
+  registers at the north and south edges. Their trunk arms run about 2 mm from
+  the root at the south edge, and on those arms most of the resistance is in
+  single-cut vias of 20 ohm (a 1.7 mm arm carries about 70 of them).
+* The test mux and lockup branches carry few sinks and sit near the root; they
+  are not on the core clock's critical spread.
+
+The project's skew figure (``make check-clocks``) is taken per clock and per
+corner, in func_a and func_b, over every register and SRAM clock pin of
+clk_core. Each pin's latency is the mean of its early and late arrival in a
+session with one corner loaded and that corner's parasitics, so the 5% derates
+cancel, and a register on a falling edge counts from half a period. Sign-off's
+``clock_skew_ns`` is the largest spread over every mode (scan_shift too), every
+corner and every clock of the arrival that its own audit records at each clock
+pin. Both figures, from one run, stand in the README's table.
+
 Port budgets
 ------------
 

@@ -12,8 +12,11 @@ estimate_parasitics -placement
 timing_summary TREE
 
 # PORTS
-# Every port that switches gets a buffer of its own, so the outside load and driver see one cell.
-buffer_ports -inputs -outputs
+# Every port that switches gets a buffer of its own, so the outside load and driver see one cell. Outputs
+# get a buf_4, whose delay barely moves with the short wire to the pin, which the timing models leave out.
+buffer_ports -inputs
+set output_buffer sg13g2_buf_4
+buffer_ports -outputs -buffer_cell $output_buffer
 # The scan clock is left out as a clock input, though in the functional modes it only feeds the test muxes.
 set scan_clock [[[ord::get_db_block] findBTerm clk_scan] getNet]
 if {[llength [$scan_clock getITerms]] > 1 || ![string match sg13g2_buf_* [[[[lindex [$scan_clock getITerms] 0] getInst] getMaster] getName]]} {

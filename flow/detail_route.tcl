@@ -26,3 +26,4 @@ check_routed_wiring
 check_antennas
 
 write_db $build_dir/10_routed.odb
+write_def $build_dir/10_routed.def

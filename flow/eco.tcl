@@ -9,25 +9,59 @@ source flow/read_scenes.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 
 # PARASITICS
-# The routed repairs extract at nominal capacitance for every corner. Here each scene reads its own
-# corner's copy, as sign-off does, so hold at the fast corner is judged with 0.88 of the capacitance.
-extract_parasitics -ext_model_file $rcx_rules -lef_res
-write_spef $build_dir/eco.spef
-foreach corner $scene_corners {
-    corner_spef $build_dir/eco.spef $build_dir/eco_$corner.spef $corner
-}
+# Each scene reads its corner's copy of OpenROAD's extraction of the routed layout, the one that sign-off
+# runs, since the router's own extraction reads the long clock and reset nets lighter.
 foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $build_dir/eco_[lindex [split [$scene name] _] end].spef
+    read_spef -corner [$scene name] $build_dir/10_routed_[lindex [split [$scene name] _] end].spef
 }
 timing_summary ECO_BEFORE
 
+# The nets from the core reset synchronizer through the scan bypass mux and the buffers behind it.
+proc reset_fanout_nets {} {
+    set block [ord::get_db_block]
+    set synchronizer ""
+    foreach inst [$block getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq {u_clocks.u_rst_core_core.stage[1]$_DFF_PN0_}} { set synchronizer $inst }
+    }
+    if {$synchronizer eq ""} { error "no core reset synchronizer in u_clocks" }
+    set queue [list [[$synchronizer findITerm Q] getNet]]
+    foreach iterm [[lindex $queue 0] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend queue [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    set names {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend names [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return $names
+}
+
 # REPAIR
-# Setup is mended first, then hold with delay cells beside the failing endpoints. Fillers make room for
-# the new cells and come back afterwards, and only the nets that changed are routed again.
+# Slews and loads are mended first, then setup, then hold with delay cells beside the failing endpoints.
+# Fillers make room for the new cells and come back afterwards, and only the changed nets are routed again.
 set cells [llength [[ord::get_db_block] getInsts]]
 remove_fillers
 set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
+# The core reset's release runs through a long chain of buffers with one load each, and a design-rule
+# repair on these parasitics lengthens it by a nanosecond. Its nets are held for that repair only, and
+# setup repair works on them after.
+# scan_en is a constant in every mode, so its nets are repaired with the enable free in scan capture.
+set reset_nets [reset_fanout_nets]
+set_dont_touch [get_nets $reset_nets]
+set_mode scan_capture
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_mode [lindex $scene_modes 0]
+unset_dont_touch [get_nets $reset_nets]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 detailed_placement
@@ -42,14 +76,4 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 check_routed_wiring
 check_antennas
 
-# RESULT
-extract_parasitics -ext_model_file $rcx_rules -lef_res
-write_spef $build_dir/eco.spef
-foreach corner $scene_corners {
-    corner_spef $build_dir/eco.spef $build_dir/eco_$corner.spef $corner
-}
-foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $build_dir/eco_[lindex [split [$scene name] _] end].spef
-}
-timing_summary ECO_AFTER
 write_db $build_dir/11_eco.odb

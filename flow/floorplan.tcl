@@ -154,6 +154,21 @@ foreach {y1 y2} [list [expr {$top - $metric_height - $corridor_end_depth}] $top 
     $blockage setMaxDensity $corridor_end_density
 }
 
+# Each metric buffer's pin edge meets the engine field at its two corners, where the pins' wires turn
+# along the edge beside the macro grid's straps. Cells there are held to the same lower density.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $metric_buffer} continue
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    set pin_edge [expr {[$inst getOrient] eq "R0" ? [$box yMin] / double($dbu) : [$box yMax] / double($dbu)}]
+    foreach {left right} [list [expr {$x1 - $sram_corner_width}] $x1 $x2 [expr {$x2 + $sram_corner_width}]] {
+        set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round(($pin_edge - $sram_corner_depth) * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round(($pin_edge + $sram_corner_depth) * $dbu)}]]
+        $blockage setMaxDensity $corridor_end_density
+    }
+}
+
 # ENGINE REGIONS
 # Each engine is kept in the quarter of the field beside its metric buffer and its channel mouth.
 set field_middle [expr {($top + $bottom) / 2}]

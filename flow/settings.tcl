@@ -42,6 +42,8 @@ set channel_pin_strip 30.0              ;# beside each pin edge, left open for c
 set clock_corridor 120.0
 set corridor_end_depth 100.0           ;# below the top SRAM row and above the bottom one
 set corridor_end_density 60            ;# percent
+set sram_corner_width 40.0             ;# beside a metric buffer, at each end of its pin edge
+set sram_corner_depth 40.0             ;# each way from the pin edge
 set output_strip 150.0                   ;# east of the engine regions, for the output and a priori stages
 set min_routing_layer Metal1
 set max_routing_layer Metal5

@@ -21,7 +21,7 @@ step() {
         echo "FAIL $name ($((SECONDS - start)) s)"
         tail -n 30 "build/ci/$name.log"
     fi
-    grep -h -E '^(SIGNOFF|SCAN|XPROP|EQUIVALENCE|SELFCHECK|CASES|FLOORPLAN|GRID|ROUTE|CLOCKS?|SLEW|SWITCHOVER)\b|PASS|FAIL' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
+    grep -h -E '^(SIGNOFF|SCAN|XPROP|EQUIVALENCE|SELFCHECK|CASES|FLOORPLAN|GRID|ROUTE|CLOCKS?|SLEW|SWITCHOVER|PROOFS?)\b|PASS|FAIL' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
 # FUNCTION
@@ -29,6 +29,7 @@ step model make model-check
 step unit make unit
 step function make signoff-function
 step switchover make switchover
+step proofs make proofs
 
 # LAYOUT
 step place make place timing picture

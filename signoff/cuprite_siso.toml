@@ -2,10 +2,14 @@ include = ["signoff/cuprite_siso.limits.toml", "signoff/power_sources.toml", "si
 design = "design.json"
 patience = 3
 
+# The flow's build folder; another layout is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/cuprite_siso.v"
-def = "build/flow/cuprite_siso.def"
-gds = "build/flow/cuprite_siso.gds"
+synth = "$flow/synth/cuprite_siso.v"
+def = "$flow/cuprite_siso.def"
+gds = "$flow/cuprite_siso.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -85,3 +89,18 @@ scheme = "other"
 from = ["u_regs.sel"]
 to = ["u_clocks.u_enable_a.stage", "u_clocks.u_enable_b.stage"]
 reason = "glitch-free mux select into the far side's enable chain, combined with the near side's enable; checked by the clock unit bench"
+
+# HAND-OFF VIEWS
+# The committed LEF, timing models and constraints must equal the ones built from this layout.
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$flow/views/*.sdc"

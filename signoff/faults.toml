@@ -84,3 +84,11 @@ command = "make -o build/flow/cuprite_siso.def check-route"
 says = "nets without wires ext_valid"
 needs = ["build/flow/cuprite_siso.def", "build/flow/reports/*"]
 release = true
+
+# SWITCH-OVER
+
+[[fault]]
+name = "switch_without_low_phase"
+patch = "tests/faults/switchover_no_wait.patch"
+command = "make switchover"
+says = "SWITCHOVER FAIL"
