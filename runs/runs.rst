@@ -18,4 +18,8 @@ r05   56852f4     route        +0.649          0.0       +0.200   1 edge    0   
 r06   56852f4     sign-off     -0.879 (scan)   -1.757    +0.040   n/a       0      876,657      `r06 <r06-first-signoff.rst>`_
 r07   ab94332     route        +0.556          0.0       +0.200   2 edges   0      876,657      `r07 <r07-capture-hold.rst>`_
 r08   ab94332     sign-off     -0.876 (scan)   -1.752    +0.016   2 edges   0      876,657      `r08 <r08-second-signoff.rst>`_
+r09   9e9bd91+    partial      +0.047          0.0       -0.072   2 edges   n/a    876,657      `r09 <r09-ir-drop.rst>`_
+r10   c1656da     partial      +0.252          0.0       -0.098   6 edges   n/a    876,657      `r10 <r10-clock-tree.rst>`_
+r11   4fb0fda     flow         -0.066 (flow)   -0.132    +0.179   4 edges   0      876,657      `r10 <r10-clock-tree.rst>`_
+r12   4fb0fda+    partial      +0.011          0.0       +0.083   4 edges   n/a    876,657      `r10 <r10-clock-tree.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
