@@ -16,6 +16,14 @@ foreach scene [sta::scenes] {
 }
 timing_summary ECO_BEFORE
 
+# EDITS
+# Fillers make room for the new cells and come back afterwards, and only the changed nets are
+# routed again.
+set cells [llength [[ord::get_db_block] getInsts]]
+remove_fillers
+set before [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+
 # The nets from the core reset synchronizer through the scan bypass mux and the buffers behind it.
 proc reset_fanout_nets {} {
     set block [ord::get_db_block]
@@ -45,14 +53,8 @@ proc reset_fanout_nets {} {
 
 # REPAIR
 # Slews and loads are mended first, then setup, then hold with delay cells beside the failing endpoints.
-# Fillers make room for the new cells and come back afterwards, and only the changed nets are routed again.
-set cells [llength [[ord::get_db_block] getInsts]]
-remove_fillers
-set before [llength [[ord::get_db_block] getInsts]]
-global_route -start_incremental
 # The core reset's release runs through a long chain of buffers with one load each, and a design-rule
-# repair on these parasitics lengthens it by a nanosecond. Its nets are held for that repair only, and
-# setup repair works on them after.
+# repair on these parasitics lengthens it by a nanosecond, so its nets are held for that repair only.
 # scan_en is a constant in every mode, so its nets are repaired with the enable free in scan capture.
 set reset_nets [reset_fanout_nets]
 set_dont_touch [get_nets $reset_nets]
