@@ -93,10 +93,14 @@ mode A constraints for the port drivers and loads, and takes their case
 analysis off the B-side gate, which would otherwise leave the B side without
 delays. The gate-level runs start from unknown register values and run with
 timing checks off, since the synchronizers break them by design. With layout
-delays every output changes some 3 ns after its pad clock edge, so the netlist
-runs sample and drive the streaming ports 5 ns after each pad clock edge, and
-sample and drive the ring 8 ns and 12 ns after each clk_ring edge. The RTL runs
-use 1 ns and 2 ns.
+delays an output changes some 3 to 6 ns after its pad clock edge, so the
+netlist runs sample and drive the streaming ports 8 ns after each pad clock
+edge, and sample and drive the ring 8 ns and 12 ns after each clk_ring edge.
+8 ns lies after the latest output that the port budgets allow in either mode
+(the tree's mean of about 2.7 ns and half of clk_b's period) and before the
+next edge's outputs can move. With 5 ns, as first chosen, the slow corner of
+the layout of commit ac01785 read 3,573 mismatches in mode B, where lane 3's
+extrinsic bits had not yet moved. The RTL runs use 1 ns and 2 ns.
 
 ``make switchover`` is a step of CI and takes about 2 s. ``make switchover-gate``
 takes the routed layout in ``FLOW`` as it stands, builds none of it and takes

@@ -49,8 +49,10 @@ module switchover_tb;
   localparam int CLOCK_EITHER = 2;
   localparam int CLOCK_SCAN = 3;
 
-  // With layout delays a core output changes some 3 ns after its pad clock edge, so the netlist runs
-  // sample and drive the ports and the ring later in the cycle than the RTL runs.
+  // With layout delays a core output changes some 3 to 6 ns after its pad clock edge, so the netlist runs
+  // sample and drive the ports and the ring later in the cycle than the RTL runs. Ports are sampled 8 ns
+  // after the edge, after the latest output that the port budgets allow in either mode (tree mean 2.7 ns
+  // and half of clk_b's period) and before the next edge's outputs can move.
   real PORT_SKEW;
   real RING_SAMPLE;
   real RING_DRIVE;
@@ -650,7 +652,7 @@ module switchover_tb;
     RING_SAMPLE = 1.0;
     RING_DRIVE = 2.0;
     if (view == "netlist") begin
-      PORT_SKEW = 5.0;
+      PORT_SKEW = 8.0;
       RING_SAMPLE = 8.0;
       RING_DRIVE = 12.0;
     end else if (view != "rtl") begin
