@@ -9,9 +9,11 @@ ports, registers and protocols are specified in the interface specification
 (Cuprite-SISO interface). These notes list what the chip must provide around
 the block and what the hand-off views contain.
 
-Figures in these notes come from the routed layout of run r08, taken from a
-kept copy of that layout. They will be refreshed from the final layout
-together with the committed views.
+The clock, power and view-check figures in these notes come from the routed
+layout of commit ac01785 (run r13), which the committed views describe. The
+pin map and the per-interface port timing tables were taken from the layout of
+run r08; the pins have not moved since, and the port figures differ by the
+changes of the clock tree noted in the run records.
 
 Pins
 ----
@@ -215,10 +217,25 @@ eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``.
 Clock insertion delay per mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The measured insertion delays, for registers and for SRAMs in each mode and at
-each corner, stand in the run record Insertion delay per mode, sections
-Registers and SRAMs. They will be quoted here from that record once it is
-taken on the final layout.
+The insertion delay per mode, from the run record Insertion delay per mode
+(run r13), in ns:
+
+======  ======  =========================  =========================
+Mode    Corner  Registers min/mean/max     SRAMs min/mean/max
+======  ======  =========================  =========================
+func_a  slow    2.247 / 2.623 / 3.031      2.430 / 2.599 / 2.944
+func_a  typ     1.427 / 1.688 / 1.993      1.542 / 1.677 / 1.964
+func_a  fast    0.968 / 1.154 / 1.409      1.040 / 1.149 / 1.389
+func_b  slow    2.259 / 2.635 / 3.043      2.443 / 2.611 / 2.957
+func_b  typ     1.433 / 1.694 / 2.000      1.548 / 1.684 / 1.971
+func_b  fast    0.971 / 1.158 / 1.413      1.043 / 1.152 / 1.393
+======  ======  =========================  =========================
+
+Modes A and B differ by at most 0.013 ns at any core clock pin. The registers'
+largest figures at the slow corner lie over the 3.0 ns cap by 31 and 43 ps, an
+open item of the block. A top that balances its tree against the block should
+take the mean (2.62 ns at the slow corner) for the port registers, which sit
+within 0.37 ns of it.
 
 Resets
 ------
@@ -360,39 +377,23 @@ delay against the clock of its arcs, and a model figure passes within 1% or
 ``scan_en``) and the resets are listed and not compared. A port that flat
 timing reaches and the model lacks is a mismatch.
 
-On the r08 layout the LEF check passes and the models of the fast corner pass.
-At the slow and typical corners a few ring outputs miss:
+On the layout of r13 the LEF check passes and the models of the fast corner
+pass. At the slow and typical corners the clock-to-output delays of
+``ring_out[7:0]`` and ``ring_out_start`` miss:
 
-.. list-table::
-   :header-rows: 1
+=====================  ================  ==================  ===================
+Models                 Figures compared  Largest difference  Result
+=====================  ================  ==================  ===================
+func_a, func_b slow    1188 each         -36 ps              FAIL, 32 figures
+func_a, func_b typ     1188 each         -22 ps              FAIL, 30 figures
+func_a, func_b fast    1188 each         -13 ps              PASS
+=====================  ================  ==================  ===================
 
-   * - Model
-     - Figures compared
-     - Largest difference
-     - Result
-   * - func_a slow
-     - 1188
-     - -26.5 ps (``tc_phase[0]``, 0.6%)
-     - FAIL: ``ring_out_start`` and ``ring_out[1:0]``, 5 figures, up to 1.1%
-   * - func_a typ
-     - 1188
-     - -15.6 ps
-     - FAIL: ``ring_out_start``, 2 figures
-   * - func_a fast
-     - 1188
-     - -8.2 ps
-     - PASS
-   * - func_b slow, typ, fast
-     - 1188 each
-     - -26.8, -15.8, -8.3 ps
-     - as func_a
-
-Every clock-to-output figure of the models is low by 5 to 27 ps. The models
-give each output pin 1.0 fF of capacitance, while the routed wire from the
-output driver to the pin carries more (4.1 fF on ``ring_out_start``), and the
-missing delay matches that difference. It is 1.1% of the short ring outputs
-and under 1% elsewhere. Until the models carry the wire, a top should keep
-30 ps of margin on clock-to-output from the block.
+Every clock-to-output figure of the models is low by 5 to 36 ps, which is over
+1% only on the short ring outputs (about 1.7 ns). A first explanation, the
+wire from a weak output buffer to the pin, did not hold: with a buf_4 at every
+output the difference stayed the same. Until the cause is found, a top should
+keep 40 ps of margin on clock-to-output from the block.
 
 The check was seen to fail on bad inputs. A LEF with one pin moved by 0.48 um
 and the Metal5 obstruction taken out, and a typical model put in place of the

@@ -5,7 +5,9 @@ One row per run that decided something. Slack is in ns at the slow corner
 (slow_1p08V_125C) in func_a unless stated, with scan registers, clock gates,
 5% derate and the locked uncertainty in. Placed timing uses ideal clocks and
 placement parasitics, and hold is before any repair. Area is the standard-cell
-area of the synthesized netlist (non-scan registers) in um2.
+area of the synthesized netlist (non-scan registers) in um2. A commit with a
+plus sign is the working tree of that commit with changes that the next commit
+holds, and "partial" is a sign-off run with ``--only``.
 
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
 Run   Commit      Stage        WNS             TNS       Hold     Overflow  DRC    Area         Record
@@ -22,4 +24,5 @@ r09   9e9bd91+    partial      +0.047          0.0       -0.072   2 edges   n/a 
 r10   c1656da     partial      +0.252          0.0       -0.098   6 edges   n/a    876,657      `r10 <r10-clock-tree.rst>`_
 r11   4fb0fda     flow         -0.066 (flow)   -0.132    +0.179   4 edges   0      876,657      `r10 <r10-clock-tree.rst>`_
 r12   4fb0fda+    partial      +0.011          0.0       +0.083   4 edges   n/a    876,657      `r10 <r10-clock-tree.rst>`_
+r13   ac01785     sign-off     +0.102          0.0       +0.097   3 edges   0      876,657      `r13 <r13-signoff.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
