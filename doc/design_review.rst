@@ -5,7 +5,9 @@ The plan was reviewed before design work, from the requirements, the plan and
 the locked limits alone. Each finding
 below carries a failing case worked through the plan, and the plan was changed
 where a fix is given. A second review covered the plan after those changes and
-found the six cases in the second table.
+found the six cases in the second table. A third review covered the power
+grid, the clock tree as built and the scan resets after the closure work, from
+the requirements and those plan sections alone.
 
 The bench runs named below are those of the top-level testbench. The lane
 check, the clock unit's pulse-width check and the ring unit check are unit
@@ -262,3 +264,116 @@ Second review
        fast corners
      - Fixed: the case held (hold missed by 1.134 ns at the slow corner),
        and the repair stages now fix hold in the capture check too
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - The block takes 2.4% and keeps 0.6% for ECOs, which uses the whole 3%,
+       so any drop in the top's grid takes the rail over; 3% of the 1.08 V
+       slow supply is 32.4 mV, not 36 mV.
+     - Medium
+     - The plan now states that the 3% is the block's, measured from its feed
+       points at the 1.2 V that sign-off's analysis takes, and that the top
+       budgets its own grid above the feed points against the chip's
+       allowance (integration notes, Power).
+     - Sign-off ir (0.41% in r13)
+   * - R21
+     - An offset of whole rows puts a Metal5 strap's centre half a width off
+       its rail, if the grid builder takes the offset as the strap's lower
+       edge, which is the r08 fault.
+     - Medium
+     - The straps now lie midway between rails and take no stack from them,
+       and every rail is fed at each TopMetal1 strap of its net. The grid
+       check stops where two stacks on a rail lie more than 75.6 um apart.
+     - make check-grid in CI (fails on the r09 DEF)
+   * - R22
+     - The drop table leaves out the SRAMs' supply path, so its factor of 18
+       covers the standard cells only; its Metal1 row reads 0.21 mV for 0.20.
+     - Low
+     - Row corrected; the plan says that the table leaves the SRAM path out
+       and that sign-off's figure includes it.
+     - Sign-off ir
+   * - R23
+     - The r13 skew of 0.784 ns misses 0.6 ns, and the plan reported it as
+       two tools agreeing; one fixed buffer per early leaf closes gaps only
+       up to 0.6 ns plus its delay.
+     - High
+     - The plan now states both misses (skew 0.784 ns, insertion 3.043 ns at
+       the slow corner) and that they are open. The ECO leaf buffers were a
+       trial and are not in the flow.
+     - signoff/pending (clocks.skew, clocks.insertion), make check-clocks
+   * - R24
+     - The clock unit is exempt from raising in the tree stage but not in the
+       ECO stage.
+     - Medium
+     - None needed: the ECO stage raises no leaf.
+     - flow/eco.tcl
+   * - R25
+     - 70 single-cut vias of 20 ohm on a 1.7 mm arm add about 0.24 ns that no
+       driver removes; that late group sets the skew and the insertion cap.
+     - Medium
+     - Agreed as the cause; a rule with double-cut vias and repeaters on the
+       longest arms is the next step and is not yet tried.
+     - signoff/pending (clocks.insertion)
+   * - R26
+     - Clock buffers added in the ECO stage would cost hold into the raised
+       registers and shift the port budgets of the early port registers.
+     - Medium
+     - None needed: the ECO stage adds no clock buffer. Its hold repair runs
+       on the final parasitics, and sign-off times the ports on the final
+       layout.
+     - Sign-off slack and clocks (port skew 0.367 ns)
+   * - R27
+     - The plan gives no r13 insertion-delay figures, and latency under
+       clk_scan is not capped though removal depends on it.
+     - Low
+     - The plan points to the insertion-delay record; scan_shift latency is
+       listed there for information, and the capture check times removal at
+       every corner.
+     - runs/insertion_delay.rst, make check-capture
+   * - R28
+     - With both resets held by case analysis in scan_shift, sign-off no
+       longer times their release, and the capture check is the project's
+       own.
+     - High
+     - No change. The test program holds the resets in shift, which is what
+       scan_shift judges. Their release happens only in capture cycles, which
+       no sign-off mode covers, so the project's capture check times it
+       against the 3 to 5 ns window (+3.713 ns at the slow corner in r13), as
+       a target that the command does not measure. Budgets from the core
+       tree's mean are what sign-off requires in scan_shift and could not be
+       narrowed to the window.
+     - make check-capture
+   * - R29
+     - The clock of the B-side enable stage in scan is not stated; if it were
+       clk_b, the window at the pins would give it no timing relation.
+     - Medium
+     - None needed: in both scan modes the B-side test mux passes clk_scan
+       (clk_scan_b), and the capture check times the release into that stage
+       on its falling edge.
+     - make check-capture (reset release path)
+   * - R30
+     - scan_in and scan_out counted from the core tree's mean would credit
+       the tester 2.5 ns of hold that it does not give.
+     - Medium
+     - No change: sign-off requires port budgets from the mean clock arrival
+       in every mode, and the integration notes ask the top's tree to reach
+       its port registers with the block's latency.
+     - Sign-off sdc and clocks
+   * - R31
+     - A rising-edge register feeding a falling-edge one in a chain moves one
+       bit twice in a cycle, shortening the chain and changing its order.
+     - Low
+     - None needed: such crossings go through a lockup latch, and the shift
+       simulation counts each chain from the stitched list.
+     - make scan-sim

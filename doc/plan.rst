@@ -619,11 +619,16 @@ straps, which are the block's power pins. Macro grids cross the SRAMs' vertical
 Metal4 supply pins with Metal5 straps. TopMetal2 is left to the top. Signal
 routing uses Metal1 to Metal5, and only Metal5 over the SRAMs.
 
-Static IR drop must stay at or under 3% of 1.2 V (36 mV) on each rail. We give
-the block 2.4% (28.8 mV) and keep the rest for later ECOs. Sign-off computes the
-drop from a source at each crossing of a block TopMetal1 strap with the top's
-TopMetal2 straps, which run every 100 um (``doc/integration.rst``). The drop in
-the top's grid above those points is the top's share.
+Static IR drop must stay at or under 3% of the 1.2 V supply that sign-off's
+analysis takes (36 mV) on each rail, measured from the block's feed points.
+Sign-off computes it from a source at each crossing of a block TopMetal1 strap
+with the top's TopMetal2 straps, which run every 100 um
+(``doc/integration.rst``). We design the block's grid for 2.4% (28.8 mV) and
+keep the rest of the block's 3% for later ECOs. The drop in the top's grid
+above the feed points is budgeted by the top against the chip's own allowance
+and is not part of the block's figure. The SRAMs draw their current through
+the macro grids (Metal4 pins, Metal5 straps, TopMetal1), which the table below
+leaves out; sign-off's figure includes them (0.41% in r13).
 
 Every rail is fed through a via stack at each TopMetal1 strap of its net, so no
 point of a rail is more than 37.8 um from a stack. The stack runs from Metal1 to
@@ -644,7 +649,7 @@ one net serves a band of 7.56 um, so it carries 0.93 uA per um.
      - Drop (mV)
    * - Metal1 rail, 0.44 um at 0.135 ohm/sq
      - 0.307 ohm/um, load spread over 75.6 um, fed at both ends
-     - 0.21
+     - 0.20
    * - Via stack, 18 ohm
      - 70 uA, the current of 75.6 um of rail
      - 1.27
@@ -746,8 +751,17 @@ than 0.12 ns ahead of the mean get one more buffer, except those of the clock
 unit, whose early clock gives the core reset's release its reach across the
 die. SRAM capture registers are clocked with their SRAM, because the read path
 keeps 0.87 ns of slack at the slow corner without a lag. After routing, the ECO
-stage reads OpenROAD's extraction and gives one more buffer to every leaf that
-arrives more than 0.40 ns ahead of the latest one.
+stage repairs design rules, setup and hold on OpenROAD's extraction of the
+routed layout and leaves the tree as it is.
+
+On the layout of r13 the tree misses two of its targets at the slow corner: the
+largest insertion delay is 3.031 ns in func_a and 3.043 ns in func_b against
+3.0 ns, and the skew is 0.784 ns against 0.6 ns. Both pass at the typical and
+fast corners, and modes A and B agree within 0.013 ns. The figures per mode and
+corner, for registers and SRAMs apart, stand in the run record Insertion delay
+per mode. Both misses are open in ``signoff/pending``. The next step is to
+lower the trunk arms' via resistance with a rule that uses double-cut vias, and
+to add repeaters on the longest arms.
 
 The spread comes from three groups of sinks:
 

@@ -67,5 +67,5 @@ What followed
 
 From r13 on, OpenROAD extracts the routed layout as sign-off does, and both
 the ECO stage and the flow's final timing read that extraction, one session for
-each mode and corner. The ECO stage also raises every clock leaf more than
-0.40 ns ahead of the latest one.
+each mode and corner. A trial that raised every clock leaf more than 0.40 ns
+ahead of the latest one in the ECO stage was not kept (see r13).
