@@ -118,24 +118,24 @@ Results
      - Gate, fast
    * - Switch to B, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6160 / 4.3930
-     - 4.5494 / 4.4596
+     - 4.6132 / 4.3958
+     - 4.5487 / 4.4603
    * - Switch to A, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6160 / 4.3930
-     - 4.5494 / 4.4596
+     - 4.6132 / 4.3958
+     - 4.5487 / 4.4603
    * - Steady clk_a at the mux output, high / low (ns)
      - 4.5045 / 4.5045
-     - 4.6160 / 4.3930
-     - 4.5494 / 4.4596
+     - 4.6132 / 4.3958
+     - 4.5487 / 4.4603
    * - Longest low phase, switch to B / to A (ns)
      - 17.1 / 1036.3
-     - 27.4 / 1072.6
-     - 17.1 / 1070.3
+     - 27.4 / 1074.2
+     - 17.1 / 1075.3
    * - Phases under 4.5045 ns
      - 0
-     - 14,543
-     - 16,040
+     - 16,586
+     - 14,303
    * - Ring writes sent / applied / lost
      - 35 / 35 / 0
      - 35 / 35 / 0
@@ -146,16 +146,23 @@ Results
      - 0 of 100
    * - Codewords decoded, testbench mismatches
      - 3, 0
-     - 3, 0
+     - 3, 2
      - 3, 0
    * - Result
      - PASS
      - FAIL
      - FAIL
 
-The figures come from seed 1, with the RTL of commit ``<commit>`` and the routed
-layout of r08, run as ``make switchover`` and ``make switchover-gate`` with
-``FLOW`` set to that layout.
+The figures come from seed 1 in the release run (r14): ``make signoff`` from
+a clean checkout of commit f725989, whose layout is that of r13 (commit
+ac01785) bit for bit.
+
+At the slow corner two extrinsic words (668 and 669 of codeword 0, one with
+unknown bits) mismatch at the switch to B, after MODE is written and before
+PORTS reopens, while the testbench still samples its ports on clk_a and the
+core already runs on clk_b. The RTL and the fast corner show none, and the
+equivalence proof holds, so a sampling race of the testbench at the switch is
+the likely cause; it is not yet settled.
 
 Short phases at gate level
 --------------------------
@@ -196,9 +203,9 @@ At the slow corner the SDF gives these delays along the A side:
      - 0.6923
      - 0.1115
 
-The low phase is therefore 4.5045 - 0.1115 = 4.3930 ns at the slow corner. At
-the fast corner the same cells give 0.0454 ns and the pad wire takes 0.0005 ns
-back, so the low phase is 4.4596 ns. The mux2_2 and the or2_2 cause most of it.
+These delays are those of the layout of r08, where the low phase was
+4.5045 - 0.1115 = 4.3930 ns at the slow corner and 4.4596 ns at the fast one.
+On the release layout it is 4.3958 ns and 4.4603 ns. The mux2_2 and the or2_2 cause most of it.
 The clk_b side behaves the same way (5.0985 ns low and 5.3185 ns high at the
 slow corner).
 
