@@ -1,5 +1,5 @@
-r14 and r15: release runs
-==========================
+r14: release run of release 1.0
+===============================
 
 A release run is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
 (``build/`` empty). r14 ran from commit f725989 and took 61 minutes. It rebuilt every result from the RTL, ran
@@ -54,6 +54,3 @@ power sources          pass    780 VDD and 800 VSS feed points unchanged
 
 The failing own checks are the items of ``signoff/pending``, so the design is
 not signed off as a whole. 
-
-r15 repeats the release run from commit 4aad41e, which differs from f725989
-only in that fault entry and in documents.
