@@ -1,5 +1,5 @@
-r14: release run of release 1.0
-===============================
+r14 and r15: release runs
+=========================
 
 A release run is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
 (``build/`` empty). r14 ran from commit f725989 and took 61 minutes. It rebuilt every result from the RTL, ran
@@ -54,3 +54,10 @@ power sources          pass    780 VDD and 800 VSS feed points unchanged
 
 The failing own checks are the items of ``signoff/pending``, so the design is
 not signed off as a whole. 
+
+r15 repeated the release run from a clean checkout of commit 4aad41e, which
+differs from f725989 only in the dropped fault entry and in documents. It took
+56 minutes and ended **SIGNOFF PASS**: 31 checks passed, lock, frozen and
+levels did not apply, the ten remaining faults were caught and the record
+check passed. Its own checks gave the same results as r14: clocks, switch-over
+netlist and views fail, all others pass. Release 1.0 is commit 4aad41e.

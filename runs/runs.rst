@@ -26,4 +26,5 @@ r11   4fb0fda     flow         -0.066 (flow)   -0.132    +0.179   4 edges   0   
 r12   4fb0fda+    partial      +0.011          0.0       +0.083   4 edges   n/a    876,657      `r10 <r10-clock-tree.rst>`_
 r13   ac01785     sign-off     +0.102          0.0       +0.097   3 edges   0      876,657      `r13 <r13-signoff.rst>`_
 r14   f725989     release      +0.102          0.0       +0.097   3 edges   0      876,657      `r14 <r14-release.rst>`_
+r15   4aad41e     release      +0.102          0.0       +0.097   3 edges   0      876,657      `r15 <r14-release.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
