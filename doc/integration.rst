@@ -377,27 +377,39 @@ delay against the clock of its arcs, and a model figure passes within 1% or
 ``scan_en``) and the resets are listed and not compared. A port that flat
 timing reaches and the model lacks is a mismatch.
 
-On the layout of r13 the LEF check passes and the models of the fast corner
-pass. At the slow and typical corners the clock-to-output delays of
-``ring_out[7:0]`` and ``ring_out_start`` miss:
+The load axis of a clock-to-output table is the total capacitance on the net,
+and each output pin of a model carries the capacitance of the block's own wire
+to the port (5.4 to 5.8 fF on the ring outputs), which a top's timer adds to
+its load. The check reads every table at the mode's output load plus that pin
+capacitance. Read at the output load alone, as a first version of the check
+did, every clock-to-output figure came out 5 to 36 ps low, and the short ring
+outputs (about 1.7 ns) missed by up to 1.6%. The model itself was right: read
+as the only cell of a one-instance wrapper with the same clock, load and
+derates, it gave the flat figure of ``ring_out[7]`` at the slow corner within
+0.4 ps (1.7429 against 1.7425 ns).
 
-=====================  ================  ==================  ===================
+With the layout of r13, rebuilt by the release run r15, every view passes:
+
+=====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result
-=====================  ================  ==================  ===================
-func_a, func_b slow    1188 each         -36 ps              FAIL, 32 figures
-func_a, func_b typ     1188 each         -22 ps              FAIL, 30 figures
-func_a, func_b fast    1188 each         -13 ps              PASS
-=====================  ================  ==================  ===================
+=====================  ================  ==================  ======
+func_a, func_b slow    1188 each         +7.9 ps             PASS
+func_a, func_b typ     1188 each         -3.0 ps             PASS
+func_a, func_b fast    1188 each         +2.0 ps             PASS
+=====================  ================  ==================  ======
 
-Every clock-to-output figure of the models is low by 5 to 36 ps, which is over
-1% only on the short ring outputs (about 1.7 ns). A first explanation, the
-wire from a weak output buffer to the pin, did not hold: with a buf_4 at every
-output the difference stayed the same. Until the cause is found, a top should
-keep 40 ps of margin on clock-to-output from the block.
+The largest difference at the slow corner is a hold figure of ``ring_in[0]``.
+The largest clock-to-output difference there is 6.5 ps. The check still reads
+each table at zero transition on its slew axes, as both the models and flat
+timing see it with no driving cell, and interpolates between load points on
+its own rather than timing the model in a wrapper.
 
 The check was seen to fail on bad inputs. A LEF with one pin moved by 0.48 um
 and the Metal5 obstruction taken out, and a typical model put in place of the
 slow one, each gave VIEWS FAIL with the pin, the layer and the figures named.
+So did a slow model with the late rise of ``ring_out[3]`` put 3% high (one
+mismatch, 1.9025 against 1.8467 ns) and one with that pin's capacitance set to
+zero (four mismatches).
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~

@@ -169,13 +169,16 @@ liberty {
     }
 
     # MODEL
-    # Each table is read at zero slew on its transition axes, where its first index lies, and along the
-    # load axis at the load of the mode's outputs.
+    # Each table is read at zero slew on its transition axes, where its first index lies. The load axis is
+    # the total net capacitance, so it is read at the mode's output load plus the pin's own capacitance,
+    # which stands for the block's wire to the port and which a top adds to the net.
     set templates {}
     set arcs {}
+    set pin_capacitance {}
     set stream [open $model]
     set group ""
     set table ""
+    set owner ""
     while {[gets $stream line] >= 0} {
         set line [string trim $line]
         if {[regexp {^lu_table_template\((\w+)\)} $line -> group]} continue
@@ -185,10 +188,19 @@ liberty {
         }
         if {[regexp {^(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
             set group ""
-            if {$kind eq "pin"} { set port $name }
+            set owner ""
+            if {$kind eq "pin"} {
+                set port $name
+                set owner $name
+            }
+            continue
+        }
+        if {$owner ne "" && [regexp {^(rise_|fall_|)capacitance\s*:\s*([0-9.eE+-]+)} $line -> edge value]} {
+            dict set pin_capacitance $owner [expr {$edge eq "" ? "any" : [string trimright $edge _]}] $value
             continue
         }
         if {$line eq "timing() \{"} {
+            set owner ""
             set arc [dict create port $port related "" type "" early 0]
             set table ""
             continue
@@ -252,11 +264,19 @@ liberty {
             rising_edge { set kind [expr {[dict get $arc early] ? "early" : "late"}] }
             default continue
         }
+        set port [dict get $arc port]
         foreach {table edge} {rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall} {
             if {![dict exists $arc $table]} continue
             lassign [dict get $arc $table] template rows
-            dict set figures [list [dict get $arc port] [dict get $arc related] $kind $edge] \
-                [table_value $templates $template $rows $output_load]
+            set load $output_load
+            foreach key [list $edge any] {
+                if {[dict exists $pin_capacitance $port $key]} {
+                    set load [expr {$output_load + [dict get $pin_capacitance $port $key]}]
+                    break
+                }
+            }
+            dict set figures [list $port [dict get $arc related] $kind $edge] \
+                [table_value $templates $template $rows $load]
         }
     }
     # A model with one clock-to-output group gives it for early and late alike.
