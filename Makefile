@@ -406,7 +406,7 @@ switchover:
 switchover-gate:
 	@mkdir -p $(SWITCHOVER)
 	@tclsh tests/switchover/register_probes.tcl $(FLOW)/$(DESIGN).v $(SWITCHOVER)/register_probes.svh \
-	    || { echo "SWITCHOVER FAIL netlist: core registers not found in $(FLOW)/$(DESIGN).v"; exit 1; }
+	    || { echo "SWITCHOVER FAIL netlist: core or port registers not found in $(FLOW)/$(DESIGN).v"; exit 1; }
 	@status=0; for corner in $(SWITCHOVER_CORNERS); do \
 	    sdf=$(SWITCHOVER)/$(DESIGN)_$$corner.sdf; log=$(SWITCHOVER)/netlist_$$corner.log; rm -f $$sdf; \
 	    if ! CORNER=$$corner SDF=$$sdf $(call layout_script,scripts/write_sdf.tcl,$(SWITCHOVER)/sdf_$$corner.log) || [ ! -s $$sdf ]; then \

@@ -91,16 +91,44 @@ Views
 corner's SPEF and that corner's standard-cell and SRAM Liberty. It reads the
 mode A constraints for the port drivers and loads, and takes their case
 analysis off the B-side gate, which would otherwise leave the B side without
-delays. The gate-level runs start from unknown register values and run with
-timing checks off, since the synchronizers break them by design. With layout
-delays an output changes some 3 to 6 ns after its pad clock edge, so the
-netlist runs sample and drive the streaming ports 8 ns after each pad clock
-edge, and sample and drive the ring 8 ns and 12 ns after each clk_ring edge.
-8 ns lies after the latest output that the port budgets allow in either mode
-(the tree's mean of about 2.7 ns and half of clk_b's period) and before the
-next edge's outputs can move. With 5 ns, as first chosen, the slow corner of
-the layout of commit ac01785 read 3,573 mismatches in mode B, where lane 3's
-extrinsic bits had not yet moved. The RTL runs use 1 ns and 2 ns.
+delays. It propagates every clock before it writes the delays, because the
+constraints leave the clocks ideal until the tree is built, and on an ideal
+clock the cells behind the glitch-free mux are written with no wire delay and
+an ideal slew. The gate-level runs start from unknown register values and run
+with timing checks off, since the synchronizers break them by design.
+
+Every streaming budget counts from the mean clock arrival at the port
+registers, and the east ports have half the period each way. The testbench
+measures that arrival at the 99 extrinsic port registers while the core runs
+on the clock that it follows, and samples and drives the streaming ports at
+the arrival plus half the running period. That is the only instant at which
+every east output is due and no east input is late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Arrival, mode A / B (ns)
+     - Ports sampled and driven, mode A / B (ns after the pad edge)
+   * - RTL
+     - 0 / 0
+     - 4.5045 / 5.2085
+   * - Gate, slow
+     - 2.6483 / 2.6605
+     - 7.1528 / 7.8690
+   * - Gate, fast
+     - 1.2004 / 1.2035
+     - 5.7049 / 6.4120
+
+The west ports have 3.6 ns (4.2 ns in mode B) each way and the timing
+correction 45% of the period, so no single instant honours their budgets as
+well. At the instant above, cnt_ready is sampled 0.9 ns (1.0 ns) and tc_valid
+and tc_phase 0.45 ns (0.52 ns) before their budgets end, and cnt_valid,
+cnt_first and cnt_data arrive 0.9 ns (1.0 ns) late. Their registers sit at the
+pins, and in static timing without derate (slow corner, mode A) the worst count
+input path has 3.4 ns of slack and the worst west output 2.0 ns, so the runs do
+not depend on the difference. The ring is sampled and driven 8 ns and 12 ns after each clk_ring
+edge in the netlist runs, and 1 ns and 2 ns in the RTL run.
 
 ``make switchover`` is a step of CI and takes about 2 s. ``make switchover-gate``
 takes the routed layout in ``FLOW`` as it stands, builds none of it and takes
@@ -118,24 +146,24 @@ Results
      - Gate, fast
    * - Switch to B, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6132 / 4.3958
-     - 4.5487 / 4.4603
+     - 4.6135 / 4.3955
+     - 4.5488 / 4.4602
    * - Switch to A, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6132 / 4.3958
-     - 4.5487 / 4.4603
+     - 4.6135 / 4.3955
+     - 4.5488 / 4.4602
    * - Steady clk_a at the mux output, high / low (ns)
      - 4.5045 / 4.5045
-     - 4.6132 / 4.3958
-     - 4.5487 / 4.4603
+     - 4.6135 / 4.3955
+     - 4.5488 / 4.4602
    * - Longest low phase, switch to B / to A (ns)
-     - 17.1 / 1036.3
-     - 27.4 / 1074.2
-     - 17.1 / 1075.3
+     - 22.9 / 1060.8
+     - 27.4 / 1070.3
+     - 17.1 / 1080.7
    * - Phases under 4.5045 ns
      - 0
-     - 16,586
-     - 14,303
+     - 16,017
+     - 16,040
    * - Ring writes sent / applied / lost
      - 35 / 35 / 0
      - 35 / 35 / 0
@@ -146,23 +174,36 @@ Results
      - 0 of 100
    * - Codewords decoded, testbench mismatches
      - 3, 0
-     - 3, 2
+     - 3, 0
      - 3, 0
    * - Result
      - PASS
      - FAIL
      - FAIL
 
-The figures come from seed 1 in the release run (r14): ``make signoff`` from
-a clean checkout of commit f725989, whose layout is that of r13 (commit
-ac01785) bit for bit.
+The figures come from seed 1 on the layout of the release run r15 (commit
+4aad41e), which is that of r13 (commit ac01785) bit for bit.
 
-At the slow corner two extrinsic words (668 and 669 of codeword 0, one with
-unknown bits) mismatch at the switch to B, after MODE is written and before
-PORTS reopens, while the testbench still samples its ports on clk_a and the
-core already runs on clk_b. The RTL and the fast corner show none, and the
-equivalence proof holds, so a sampling race of the testbench at the switch is
-the likely cause; it is not yet settled.
+Before the SDF propagated its clocks, the slow corner read two wrong extrinsic
+words at the switch to B (668 and 669 of codeword 0, the second with unknown
+bits). The cause was the SDF and not the design:
+
+* The tree in the SDF was about 1 ns early. The extrinsic port registers were
+  clocked 1.68 ns after the clk_a edge, against 2.65 ns in static timing.
+* The testbench then drove its ports 8 ns after the edge, 0.85 ns after the
+  east input budget ends.
+* Before the MODE write the testbench drops ext_ready for the first time in the
+  run with a word offered. ext_ready passes a delay cell and the skid-buffer
+  control on its way to the output and buffer registers (3.5 ns at the slow
+  corner), so its fall reached some of them 0.17 to 0.28 ns after the next
+  edge. Two bits of word 668 (ext_data bits 55 and 75) and the buffer's write pointer and
+  level took wrong values, and word 669 came from a buffer entry that the same
+  edge had written only in part.
+
+Static timing meets that path with the budget, derate and uncertainty (0.07 ns
+of slack in mode A at the slow corner). With the propagated SDF the run reads
+no mismatch at either corner, also with the old 8 ns instant, and the
+testbench now keeps to the budgets of the east ports as well.
 
 Short phases at gate level
 --------------------------
@@ -205,9 +246,22 @@ At the slow corner the SDF gives these delays along the A side:
 
 These delays are those of the layout of r08, where the low phase was
 4.5045 - 0.1115 = 4.3930 ns at the slow corner and 4.4596 ns at the fast one.
-On the release layout it is 4.3958 ns and 4.4603 ns. The mux2_2 and the or2_2 cause most of it.
-The clk_b side behaves the same way (5.0985 ns low and 5.3185 ns high at the
+On the release layout it is 4.3955 ns and 4.4602 ns. The mux2_2 and the or2_2 cause most of it.
+The clk_b side behaves the same way (5.1027 ns low and 5.3143 ns high at the
 slow corner).
+
+We looked for cells of the same functions that would pass both edges alike at
+both corners. From the kit's Liberty tables at the loads of this path (within
+about 2 ps of static timing on the built path), 880 combinations were
+evaluated: port buffer buf_1 to buf_16, mux2_1 or mux2_2, lgcp_1 or slgcp_1,
+root buffer buf_8 or buf_16, and for the OR stage or2_1, or2_2, nor2 with an
+inverter, or inverted gated clocks into a nand2. The best or2 choice leaves
+0.040 ns (slow) and 0.015 ns (fast) of distortion, and nor2 with an inverter
+0.012 ns and 0.0015 ns. Inverted clocks into a nand2 can bring the distortion
+to zero or below at both corners, but with a 50% pad clock the high phase then
+loses what the low phase gains, and no combination comes within 0.5 ps of
+zero at both corners. No choice of cells on this path keeps both phases at or
+above half the period with layout delays, so the figure stays missed.
 
 The plan judges the pulse figure in a zero-delay simulation and leaves
 duty-cycle distortion to the pulse-width check of static timing, with an

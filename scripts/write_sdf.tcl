@@ -20,6 +20,12 @@ read_spef $spef
 read_sdc constraints/func_a.sdc
 unset_case_analysis [get_pins $gate_output(b)]
 
+# CLOCKS
+# The constraints leave the clocks ideal until the tree is built. On an ideal clock the delays behind the
+# glitch-free mux are written with no wire delay and an ideal slew, which made the tree about 1 ns early
+# at the slow corner, so every clock is propagated first.
+set_propagated_clock [all_clocks]
+
 # DELAYS
 write_sdf -digits 4 -compute_unused_arcs $sdf
 puts "SDF $corner: [file size $sdf] bytes from $def and $spef"

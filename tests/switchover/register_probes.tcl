@@ -17,6 +17,7 @@ set probes {
 set input [open $netlist]
 set instances [dict create]
 set inverted [dict create]
+set port_registers {}
 while {[gets $input line] >= 0} {
     if {[regexp {^\s*(sg13g2_\w+)\s+(\\u_regs\.([a-z_]+)(?:\[(\d+)\])?\$_DFFE?_[PN]+([01])?P?_)\s} $line -> cell instance name index value]} {
         if {$value eq "1" && ![string match sg13g2_sdfrbp* $cell]} {
@@ -25,6 +26,9 @@ while {[gets $input line] >= 0} {
         }
         dict set instances $name,$index $instance
         dict set inverted $name,$index [expr {$value eq "1"}]
+    }
+    if {[regexp {^\s*sg13g2_\w+\s+(\\u_output\.ext_(?:data\[\d+\]|first|last|valid)\$\S+)\s} $line -> instance]} {
+        lappend port_registers $instance
     }
 }
 close $input
@@ -43,6 +47,19 @@ foreach {wire name width} $probes {
         set polarity [expr {[dict get $inverted $key] ? "~" : ""}]
         lappend lines "assign $target = ${polarity}dut.[dict get $instances $key] .Q;"
     }
+}
+
+# EAST PORT REGISTERS
+# The bench times its port sampling from the mean clock arrival at these registers.
+set expected 99
+if {[llength $port_registers] != $expected} {
+    puts stderr "[llength $port_registers] extrinsic port registers in $netlist, $expected expected"
+    incr missing
+}
+set index 0
+foreach instance [lsort $port_registers] {
+    lappend lines "assign port_clocks\[$index\] = dut.$instance .CLK;"
+    incr index
 }
 if {$missing} { exit 1 }
 

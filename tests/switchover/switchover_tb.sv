@@ -49,10 +49,10 @@ module switchover_tb;
   localparam int CLOCK_EITHER = 2;
   localparam int CLOCK_SCAN = 3;
 
-  // With layout delays a core output changes some 3 to 6 ns after its pad clock edge, so the netlist runs
-  // sample and drive the ports and the ring later in the cycle than the RTL runs. Ports are sampled 8 ns
-  // after the edge, after the latest output that the port budgets allow in either mode (tree mean 2.7 ns
-  // and half of clk_b's period) and before the next edge's outputs can move.
+  // The east ports have half the period each way, counted from the mean clock arrival at the port
+  // registers, so the streaming ports are sampled and driven at that arrival plus half the period of the
+  // running clock. It is the one instant at which every east output is due and no east input is late.
+  // The netlist runs sample and drive the ring later in the cycle than the RTL runs.
   real PORT_SKEW;
   real RING_SAMPLE;
   real RING_DRIVE;
@@ -123,6 +123,8 @@ module switchover_tb;
   // PROBES
   // The core registers are write-only on the ring, so the read-back takes them from the register outputs.
   wire clk_mux;
+  localparam int PORT_REGISTERS = 99;
+  wire [PORT_REGISTERS-1:0] port_clocks; // clock pins of the extrinsic port registers
   wire [127:0] core_table;
   wire [7:0] core_gains;
   wire [3:0] core_iterations;
@@ -134,6 +136,7 @@ module switchover_tb;
   `include "register_probes.svh"
 `else
   assign clk_mux = dut.u_clocks.u_or_core.u_cell.X;
+  assign port_clocks = {PORT_REGISTERS{dut.u_output.clk}};
   assign core_table = dut.u_regs.table_q;
   assign core_gains = dut.u_regs.gains_shadow;
   assign core_iterations = dut.u_regs.iterations_shadow;
@@ -294,6 +297,35 @@ module switchover_tb;
       #(period_scan / 2.0);
     end
   end
+
+  // PORT TIMING
+  // The arrival is measured only while the core runs on the clock that the bench follows.
+  real port_arrival;                     // mean clock arrival at the port registers after the pad edge
+  real arrival_sum;
+  int arrivals;
+  real clock_arrival [2];                // last mean arrival under clk_a and under clk_b
+
+  function automatic real last_pad_edge();
+    return use_b ? last_rise_b : last_rise_a;
+  endfunction
+
+  for (genvar index = 0; index < PORT_REGISTERS; index++) begin : g_port_arrival
+    always @(posedge port_clocks[index]) begin
+      if (!idle_ports && !scan_phase && last_pad_edge() >= 0.0) begin
+        arrival_sum += $realtime - last_pad_edge();
+        arrivals++;
+        if (arrivals == PORT_REGISTERS) begin
+          port_arrival = arrival_sum / PORT_REGISTERS;
+          clock_arrival[use_b] = port_arrival;
+          arrival_sum = 0.0;
+          arrivals = 0;
+        end
+      end
+    end
+  end
+
+  always @(port_arrival or use_b)
+    PORT_SKEW = port_arrival + (use_b ? period_b : period_a) / 2.0;
 
   // MUX OUTPUT PHASES
   // Every phase is filed under the switch that it ends in, or else under the clock that runs.
@@ -561,6 +593,8 @@ module switchover_tb;
     end
     note($sformatf("steady clk_a: %0d phases, high %0.4f to %0.4f ns, low %0.4f to %0.4f ns", steady_phases[STEADY_A],
                    steady_high_min[STEADY_A], steady_high_max[STEADY_A], steady_low_min[STEADY_A], steady_low_max[STEADY_A]));
+    note($sformatf("port registers: mean clock arrival %0.4f ns after clk_a, %0.4f ns after clk_b; ports sampled and driven %0.4f and %0.4f ns after the pad edge",
+                   clock_arrival[0], clock_arrival[1], clock_arrival[0] + period_a / 2.0, clock_arrival[1] + period_b / 2.0));
     note($sformatf("steady clk_b: %0d phases, high %0.4f to %0.4f ns, low %0.4f to %0.4f ns", steady_phases[STEADY_B],
                    steady_high_min[STEADY_B], steady_high_max[STEADY_B], steady_low_min[STEADY_B], steady_low_max[STEADY_B]));
 
@@ -577,6 +611,8 @@ module switchover_tb;
       error("the run did not reach the switch back to A");
     if (steady_phases[STEADY_A] == 0 || steady_phases[STEADY_B] == 0)
       error("no steady phase measured on one of the clocks");
+    if (clock_arrival[0] < 0.0 || clock_arrival[1] < 0.0)
+      error("no clock arrival measured at the port registers on one of the clocks");
 
     figures = $sformatf({"%s%s: shortest phase through the switch to B high %0.4f low %0.4f ns, to A high %0.4f low %0.4f ns, ",
                          "steady clk_a high %0.4f low %0.4f ns, %0d phases under %0.4f ns, ",
@@ -648,11 +684,14 @@ module switchover_tb;
     void'($value$plusargs("view=%s", view));
     corner = "";
     void'($value$plusargs("corner=%s", corner));
-    PORT_SKEW = 1.0;
+    port_arrival = 0.0;
+    arrival_sum = 0.0;
+    arrivals = 0;
+    clock_arrival[0] = -1.0;
+    clock_arrival[1] = -1.0;
     RING_SAMPLE = 1.0;
     RING_DRIVE = 2.0;
     if (view == "netlist") begin
-      PORT_SKEW = 8.0;
       RING_SAMPLE = 8.0;
       RING_DRIVE = 12.0;
     end else if (view != "rtl") begin
@@ -667,6 +706,7 @@ module switchover_tb;
     period_b = 10.417;
     period_ring = 40.0;
     period_scan = 20.0;
+    PORT_SKEW = period_a / 2.0;
     random_state = 32'h9E3779B9 ^ (seed * 32'h01000193) ^ 32'h5BD1E995;
     if (random_state == 0)
       random_state = 32'h1;
