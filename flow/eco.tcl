@@ -249,20 +249,25 @@ puts [format "ECO clock balance: %d buffers sized up, %d buffers ahead of %d ear
     $resized $raised [dict size $groups] $most]
 
 # REPAIR
-# Slews and loads are mended first, then setup, then hold with delay cells beside the failing endpoints.
+# Slews and loads are mended first, then setup, then hold with delay cells beside the failing endpoints,
+# and then slews and loads once more, since a hold buffer may drive a long wire to an SRAM pin.
 # The core reset's tree is held for that repair, which on these parasitics would buffer its long upper
 # nets again as chains.
 # scan_en is a constant in every mode, so its nets are repaired with the enable free in scan capture.
-set reset_nets [reset_fanout_nets]
-set_dont_touch [get_nets $reset_nets]
-set_mode scan_capture
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-set_mode [lindex $scene_modes 0]
-unset_dont_touch [get_nets $reset_nets]
+proc repair_limits {} {
+    set reset_nets [reset_fanout_nets]
+    set_dont_touch [get_nets $reset_nets]
+    set_mode scan_capture
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    set_mode [lindex $::scene_modes 0]
+    unset_dont_touch [get_nets $reset_nets]
+}
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+repair_limits
 detailed_placement
 global_route -end_incremental
 puts "ECO [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells added, [expr {$cells - $before}] fillers taken out"
