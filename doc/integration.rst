@@ -10,7 +10,7 @@ ports, registers and protocols are specified in the interface specification
 the block and what the hand-off views contain.
 
 The clock, power and view-check figures in these notes come from the routed
-layout of commit ac01785 (run r13), which the committed views describe. The
+layout of commit 2705ea2 (run r16), which the committed views describe. The
 pin map and the per-interface port timing tables were taken from the layout of
 run r08; the pins have not moved since, and the port figures differ by the
 changes of the clock tree noted in the run records.
@@ -218,24 +218,25 @@ Clock insertion delay per mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The insertion delay per mode, from the run record Insertion delay per mode
-(run r13), in ns:
+(run r16), in ns:
 
 ======  ======  =========================  =========================
 Mode    Corner  Registers min/mean/max     SRAMs min/mean/max
 ======  ======  =========================  =========================
-func_a  slow    2.247 / 2.623 / 3.031      2.430 / 2.599 / 2.944
-func_a  typ     1.427 / 1.688 / 1.993      1.542 / 1.677 / 1.964
-func_a  fast    0.968 / 1.154 / 1.409      1.040 / 1.149 / 1.389
-func_b  slow    2.259 / 2.635 / 3.043      2.443 / 2.611 / 2.957
-func_b  typ     1.433 / 1.694 / 2.000      1.548 / 1.684 / 1.971
-func_b  fast    0.971 / 1.158 / 1.413      1.043 / 1.152 / 1.393
+func_a  slow    2.306 / 2.525 / 2.869      2.332 / 2.501 / 2.850
+func_a  typ     1.458 / 1.626 / 1.928      1.478 / 1.616 / 1.915
+func_a  fast    0.985 / 1.112 / 1.370      0.996 / 1.107 / 1.358
+func_b  slow    2.316 / 2.534 / 2.878      2.341 / 2.510 / 2.860
+func_b  typ     1.463 / 1.631 / 1.933      1.483 / 1.621 / 1.919
+func_b  fast    0.986 / 1.114 / 1.371      0.998 / 1.109 / 1.360
 ======  ======  =========================  =========================
 
-Modes A and B differ by at most 0.013 ns at any core clock pin. The registers'
-largest figures at the slow corner lie over the 3.0 ns cap by 31 and 43 ps, an
-open item of the block. A top that balances its tree against the block should
-take the mean (2.62 ns at the slow corner) for the port registers, which sit
-within 0.37 ns of it.
+Modes A and B differ by at most 0.010 ns at any core clock pin, and the skew
+over the core clock's pins is 0.563 ns at the slow corner. A top that balances
+its tree against the block should take the mean (2.53 ns at the slow corner)
+for the port registers. The pad clocks clk_a and clk_b drive the test mux at
+the block's root directly, with no buffer at the pin, so their pin load is a
+mux2_2 input and its wire.
 
 Resets
 ------
@@ -388,18 +389,18 @@ as the only cell of a one-instance wrapper with the same clock, load and
 derates, it gave the flat figure of ``ring_out[7]`` at the slow corner within
 0.4 ps (1.7429 against 1.7425 ns).
 
-With the layout of r13, rebuilt by the release run r15, every view passes:
+With the layout of r16 every view passes:
 
 =====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result
 =====================  ================  ==================  ======
 func_a, func_b slow    1188 each         +7.9 ps             PASS
-func_a, func_b typ     1188 each         -3.0 ps             PASS
+func_a, func_b typ     1188 each         +2.8 ps             PASS
 func_a, func_b fast    1188 each         +2.0 ps             PASS
 =====================  ================  ==================  ======
 
 The largest difference at the slow corner is a hold figure of ``ring_in[0]``.
-The largest clock-to-output difference there is 6.5 ps. The check still reads
+On the layout of r13 the largest clock-to-output difference there was 6.5 ps. The check still reads
 each table at zero transition on its slew axes, as both the models and flat
 timing see it with no driving cell, and interpolates between load points on
 its own rather than timing the model in a wrapper.

@@ -748,32 +748,48 @@ gate drives its branch through a buf_8 placed beside it, leaf clusters span at
 most 40 um, the builder's skew bound is 0.10 ns, and every clock buffer whose
 loads see more than 0.15 ns of slew at the slow corner is sized up. Leaves more
 than 0.12 ns ahead of the mean get one more buffer, except those of the clock
-unit, whose early clock gives the core reset's release its reach across the
-die. SRAM capture registers are clocked with their SRAM, because the read path
-keeps 0.87 ns of slack at the slow corner without a lag. After routing, the ECO
-stage repairs design rules, setup and hold on OpenROAD's extraction of the
-routed layout and leaves the tree as it is.
+unit. SRAM capture registers are clocked with their SRAM, because the read path
+keeps 0.75 ns of slack at the slow corner without a lag.
 
-On the layout of r13 the tree misses two of its targets at the slow corner: the
-largest insertion delay is 3.031 ns in func_a and 3.043 ns in func_b against
-3.0 ns, and the skew is 0.784 ns against 0.6 ns. Both pass at the typical and
-fast corners, and modes A and B agree within 0.013 ns. The figures per mode and
-corner, for registers and SRAMs apart, stand in the run record Insertion delay
-per mode. Both misses are open in ``signoff/pending``. The next step is to
-lower the trunk arms' via resistance with a rule that uses double-cut vias, and
-to add repeaters on the longest arms.
+The builder spends skew on setup, and up to r13 the path that it spent it on
+was the core reset's release. Placement buffers that net for slew alone, which
+leaves some 1,200 buffers in long chains and about 7 ns from the synchronizer
+to the farthest register. Its recovery check (+0.10 ns at the slow corner)
+kept the clock unit's registers early, and with them the floor of the skew. A
+tree built without regard to timing (a trial) brought the skew to 0.63 ns but
+missed that recovery check by 1.1 ns.
 
-The spread comes from three groups of sinks:
+The ECO stage on the routed layout therefore does three things to the clocks
+and the reset before it repairs timing:
+
+* The core reset's chains are replaced by a tree of 181 buffers in three
+  levels, each buffer at the middle of a group of eight loads. The recovery
+  slack grows to about 5.3 ns, so no register needs an early clock for it.
+* The buf_16 that the builder puts at clk_a and clk_b, whose only load is the
+  test mux beside the pin, is taken out. Every clock pin of the mode comes
+  about 0.1 ns earlier.
+* Along the latest register's clock path, a buffer that drives a long wire is
+  sized up where that makes the latest arrival earlier (three on the r16
+  layout), and every register clock pin more than 0.55 ns of mean latency
+  ahead of the latest gets one or two buf_2 of its own.
+
+The figures per mode and corner, for registers and SRAMs apart, stand in the
+run record Insertion delay per mode. On the layout of r16 the largest
+insertion delay is 2.878 ns (func_b, slow corner) and the skew 0.563 ns, and
+modes A and B agree within 0.010 ns.
+
+The spread before the ECO comes from three groups of sinks:
 
 * Early: ungated registers near the root and along the south and west edges,
   in the input, timing, output and a priori stages and the register node, and
   the count buffers' SRAM clock pins, which sit one gate and one driver below
   short trunk arms.
-* Late: registers behind the lane clock gates in the north-east and north-west
-  engine quarters, mainly each lane's branch stage, and the metric buffers'
-  registers at the north and south edges. Their trunk arms run about 2 mm from
-  the root at the south edge, and on those arms most of the resistance is in
-  single-cut vias of 20 ohm (a 1.7 mm arm carries about 70 of them).
+* Late: registers behind the lane clock gates in the engine quarters, and the
+  metric buffers' registers at the north and south edges. Their trunk arms run
+  about 2 mm from the root at the south edge, and on those arms most of the
+  resistance is in single-cut vias of 20 ohm (a 1.7 mm arm carries about 70 of
+  them). Where a buf_4 or buf_8 drives such an arm alone, its stage takes up to
+  0.54 ns.
 * The test mux and lockup branches carry few sinks and sit near the root; they
   are not on the core clock's critical spread.
 
@@ -784,9 +800,9 @@ session with one corner loaded and that corner's parasitics, so the 5% derates
 cancel, and a register on a falling edge counts from half a period. Sign-off's
 ``clock_skew_ns`` is the largest spread over every mode (scan_shift too), every
 corner and every clock of the arrival that its own audit records at each clock
-pin. On the layout of r13 both read 0.784 ns at the slow corner, because the
-flow now extracts the layout as sign-off does and the widest spread lies on
-clk_core in func_a and func_b.
+pin. On the layout of r16 both read 0.563 ns at the slow corner (0.784 ns on
+that of r13), because the flow extracts the layout as sign-off does and the
+widest spread lies on clk_core in func_a and func_b.
 
 Port budgets
 ------------

@@ -146,23 +146,23 @@ Results
      - Gate, fast
    * - Switch to B, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6135 / 4.3955
-     - 4.5488 / 4.4602
+     - 4.6050 / 4.4040
+     - 4.5458 / 4.4632
    * - Switch to A, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6135 / 4.3955
-     - 4.5488 / 4.4602
+     - 4.6050 / 4.4040
+     - 4.5458 / 4.4632
    * - Steady clk_a at the mux output, high / low (ns)
      - 4.5045 / 4.5045
-     - 4.6135 / 4.3955
-     - 4.5488 / 4.4602
+     - 4.6050 / 4.4040
+     - 4.5458 / 4.4632
    * - Longest low phase, switch to B / to A (ns)
      - 22.9 / 1060.8
      - 27.4 / 1070.3
-     - 17.1 / 1080.7
+     - 17.1 / 1080.8
    * - Phases under 4.5045 ns
      - 0
-     - 16,017
+     - 16,040
      - 16,040
    * - Ring writes sent / applied / lost
      - 35 / 35 / 0
@@ -181,8 +181,10 @@ Results
      - FAIL
      - FAIL
 
-The figures come from seed 1 on the layout of the release run r15 (commit
-4aad41e), which is that of r13 (commit ac01785) bit for bit.
+The figures come from seed 1 in the whole sign-off run r16 on the layout of
+commit 2705ea2. On the layout of r13 (commit ac01785), whose pad clocks still
+had a buf_16 at the pin, the low phase was 4.3955 ns (slow) and 4.4602 ns
+(fast).
 
 Before the SDF propagated its clocks, the slow corner read two wrong extrinsic
 words at the switch to B (668 and 669 of codeword 0, the second with unknown
@@ -246,7 +248,7 @@ At the slow corner the SDF gives these delays along the A side:
 
 These delays are those of the layout of r08, where the low phase was
 4.5045 - 0.1115 = 4.3930 ns at the slow corner and 4.4596 ns at the fast one.
-On the release layout it is 4.3955 ns and 4.4602 ns. The mux2_2 and the or2_2 cause most of it.
+On the layout of r13 it was 4.3955 ns and 4.4602 ns, and on that of r16, without the buf_16 at the pad, it is 4.4040 ns and 4.4632 ns. The mux2_2 and the or2_2 cause most of it.
 The clk_b side behaves the same way (5.1027 ns low and 5.3143 ns high at the
 slow corner).
 

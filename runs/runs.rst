@@ -27,4 +27,5 @@ r12   4fb0fda+    partial      +0.011          0.0       +0.083   4 edges   n/a 
 r13   ac01785     sign-off     +0.102          0.0       +0.097   3 edges   0      876,657      `r13 <r13-signoff.rst>`_
 r14   f725989     release      +0.102          0.0       +0.097   3 edges   0      876,657      `r14 <r14-release.rst>`_
 r15   4aad41e     release      +0.102          0.0       +0.097   3 edges   0      876,657      `r15 <r14-release.rst>`_
+r16   2705ea2     sign-off     +0.141          0.0       +0.090   3 edges   0      876,657      `r16 <r16-clock-balance.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================

@@ -28,6 +28,14 @@ needs = ["build/flow/cuprite_siso.def", "build/flow/cuprite_siso_typ.spef"]
 release = true
 
 [[fault]]
+name = "report_over_cap"
+build = "tclsh tests/faults/load_clock_net.tcl build/flow/cuprite_siso_typ.spef u_clocks.u_or_core.u_cell X 3.0"
+command = "make -o build/flow/cuprite_siso.def insertion-report RUN=fault"
+says = "INSERTION-REPORT FAIL"
+needs = ["build/flow/cuprite_siso.def", "build/flow/cuprite_siso_*.spef"]
+release = true
+
+[[fault]]
 name = "late_core_capture"
 build = "tclsh tests/faults/load_clock_net.tcl build/flow/cuprite_siso_fast.spef u_clocks.u_or_core.u_cell X 2.0"
 command = "make -o build/flow/cuprite_siso.def check-capture CLOCK_CORNERS=fast"
