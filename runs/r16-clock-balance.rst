@@ -109,6 +109,13 @@ scan_shift  +5.631/+0.249 +6.927/+0.156 +7.643/+0.090
 The flow's final timing (``build/flow/reports/final.summary``) gives the same
 figures to the picosecond.
 
+Recovery and removal are in sign-off's setup and hold figures. In the flow's
+final reports the worst recovery slack is +2.668 ns in func_a and +2.628 ns in
+func_b at the slow corner (the A- and B-side enable chains behind their reset
+synchronizers); the core reset's tree reaches its registers with +5.35 ns. In
+scan_shift the resets are held by case analysis, and their release in scan
+capture is timed by the capture check (+3.713 ns at the slow corner).
+
 The project's own checks on the same layout: floorplan, grid, route (overflow
 pending), clocks (insertion 2.869/2.878 ns, skew 0.563 ns, A/B 0.010 ns),
 capture (hold +0.249/+0.156/+0.090 ns, reset release +3.713 ns at slow), scan

@@ -28,4 +28,5 @@ r13   ac01785     sign-off     +0.102          0.0       +0.097   3 edges   0   
 r14   f725989     release      +0.102          0.0       +0.097   3 edges   0      876,657      `r14 <r14-release.rst>`_
 r15   4aad41e     release      +0.102          0.0       +0.097   3 edges   0      876,657      `r15 <r14-release.rst>`_
 r16   2705ea2     sign-off     +0.141          0.0       +0.090   3 edges   0      876,657      `r16 <r16-clock-balance.rst>`_
+r17   111506f     release      +0.141          0.0       +0.090   3 edges   0      876,657      `r17 <r17-release.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
