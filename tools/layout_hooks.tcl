@@ -12,6 +12,12 @@ proc build_clock_tree {} {
     repair_clock_tree -max_skew $clock_max_skew -no_timing -rounds 4 -more_rounds
 }
 
+# The same balance again, once the leaf buffers have moved to their sinks.
+proc balance_clock_tree {} {
+    global clock_max_skew
+    repair_clock_tree -max_skew $clock_max_skew -no_timing -rounds 4 -more_rounds
+}
+
 proc route_net_on_layers {net layers} {
     set_net_routing -layers $layers [get_nets $net]
 }
