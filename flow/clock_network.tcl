@@ -41,3 +41,61 @@ proc net_length {net} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     expr {([$box dx] + [$box dy]) / double($dbu)}
 }
+
+# Each leaf buffer of the tree goes to the middle of the sinks that it drives and joins the group of the
+# region that the middle lies in. The legalizer keeps every cell outside a region that is not in its group,
+# so without that the leaf buffers of the engines' registers stood outside the engine regions, and a leaf
+# net ran up to 600 um (median 300 um). The buffers above the leaves stay where the tree builder put them:
+# moved to the middle of their loads as well, they raised the mean register arrival by 0.5 ns at global
+# route. Cells of the clock unit, gate drivers and dont_touch cells stay where they are.
+proc place_clock_buffers {block} {
+    set regions {}
+    foreach region [$block getRegions] {
+        set group [$block findGroup [$region getName]]
+        if {$group eq "NULL"} { error "region [$region getName] has no group" }
+        foreach box [$region getBoundaries] { lappend regions [list $box $group] }
+    }
+    set buffers {}
+    foreach entry [clock_network $block] {
+        lassign $entry net level leaf
+        if {!$leaf} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        if {[$inst isDoNotTouch] || [regexp {^(u_clocks\.|gate_drive_|side_)} [$inst getName]]} continue
+        lappend buffers [list $level $inst $net]
+    }
+    set moved 0
+    set joined 0
+    foreach entry $buffers {
+        lassign $entry level inst net
+        set x 0.0
+        set y 0.0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr loads
+        }
+        if {!$loads} continue
+        set x [expr {round($x / $loads)}]
+        set y [expr {round($y / $loads)}]
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+        if {[$inst getGroup] ne "NULL"} continue
+        foreach region $regions {
+            lassign $region box group
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "CLOCK $moved leaf buffers moved to the middle of their sinks, $joined of them into a region"
+}

@@ -132,6 +132,9 @@ detailed_placement
 # TREE
 estimate_parasitics -placement
 build_clock_tree
+place_clock_buffers $block
+detailed_placement
+balance_clock_tree
 
 # MODE B ROOT
 # The tree is built in mode A, where the B-side gate ends its branch, so the builder drives that gate through
