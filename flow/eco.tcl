@@ -115,6 +115,20 @@ while {[llength $loads] > $reset_fanout} {
     set loads [net_loads $reset_net]
     incr level
 }
+# The scan bypass mux is a mux2_2 with a limit of 300 fF, which the wires to the top level across the die
+# passed (347 fF at sign-off's slow corner on the layout of commit 2ff0c4a). One more buffer beside the mux
+# drives them.
+if {[llength $loads] > 1} {
+    set mux [[$reset_net getFirstOutput] getInst]
+    insert_buffer -buffer_cell $reset_tree_cell -load_pins [get_pins [lmap load $loads { lindex $load 0 }]] -buffer_name reset_tree_root -net_name reset_tree_root
+    set first [lindex $loads 0 0]
+    set root [[[[$block findInst [file dirname $first]] findITerm [file tail $first]] getNet] getFirstOutput]
+    lassign [$mux getLocation] x y
+    [$root getInst] setLocation $x $y
+    [$root getInst] setPlacementStatus PLACED
+    puts "ECO reset tree level $level: 1 buffer beside [$mux getName]"
+    incr level
+}
 if {[$reset_net getWire] ne "NULL"} { odb::dbWire_destroy [$reset_net getWire] }
 puts "ECO core reset: [llength $old_buffers] chain buffers replaced by a tree of $level levels over $total pins"
 
