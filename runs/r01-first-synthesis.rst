@@ -1,7 +1,7 @@
 r01: first synthesis at full size
 =================================
 
-We synthesized the whole RTL at commit 7b5e796 with ENGINES = 4 at the slow
+The whole RTL at commit 7b5e796 was synthesized with ENGINES = 4 at the slow
 corner, with registers kept by name and the instantiated clock gates and
 clock-unit cells kept.
 

@@ -1,8 +1,8 @@
 r04: first coverage and mutant run
 ==================================
 
-Once the bench passed (12 runs, 14 s in Verilator), we ran the coverage and
-mutant checks of the sign-off command on the RTL at commit 8ca7f5c.
+Once the bench passed (12 runs, 14 s in Verilator), the coverage and
+mutant checks of the sign-off command ran on the RTL at commit 8ca7f5c.
 
 The first attempt could not start: with no mutant on, the workload run failed
 on the RTL as Yosys reads it, with every extrinsic word of a programmed table

@@ -41,7 +41,7 @@ scan_shift  -0.879 / +0.505  +0.078 / +0.225  +0.600 / +0.040
 Sign-off's own ``clock_skew_ns`` figure reads 0.648 ns, where our insertion
 delay script reads 0.586 ns at the slow corner from the mean of the early and
 late arrival. Its clocks check passed, and the two figures are not taken the
-same way. We note the difference rather than claim the 0.6 ns target met.
+same way. The difference is noted rather than the 0.6 ns target claimed met.
 
 Causes and what followed:
 

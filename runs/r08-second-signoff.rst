@@ -32,8 +32,8 @@ Mutants                    27 of 30, control 16 of 20
 
 Sign-off reads func_a slow setup at +0.315 ns where the flow's own final
 timing reads +0.556 ns. The flow times with its own extraction; sign-off
-extracts again with the slow corner's maximum RC. We keep sign-off's figure
-as the one that counts. The fast-corner hold of +0.016 ns is the smallest
+extracts again with the slow corner's maximum RC. Sign-off's figure
+is the one that counts. The fast-corner hold of +0.016 ns is the smallest
 margin left.
 
 Against r06, the capture repair changed the repair's course: func_a slow
