@@ -10,7 +10,7 @@ ports, registers and protocols are specified in the interface specification
 the block and what the hand-off views contain.
 
 The clock, power and view-check figures in these notes come from the routed
-layout of commit 2705ea2 (run r16), which the committed views describe. The
+layout of commit 68d71e7 (run r18), which the committed views describe. The
 pin map and the per-interface port timing tables were taken from the layout of
 run r08; the pins have not moved since, and the port figures differ by the
 changes of the clock tree noted in the run records.
@@ -218,22 +218,22 @@ Clock insertion delay per mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The insertion delay per mode, from the run record Insertion delay per mode
-(run r16), in ns:
+(run r18), in ns:
 
 ======  ======  =========================  =========================
 Mode    Corner  Registers min/mean/max     SRAMs min/mean/max
 ======  ======  =========================  =========================
-func_a  slow    2.306 / 2.525 / 2.869      2.332 / 2.501 / 2.850
-func_a  typ     1.458 / 1.626 / 1.928      1.478 / 1.616 / 1.915
-func_a  fast    0.985 / 1.112 / 1.370      0.996 / 1.107 / 1.358
-func_b  slow    2.316 / 2.534 / 2.878      2.341 / 2.510 / 2.860
-func_b  typ     1.463 / 1.631 / 1.933      1.483 / 1.621 / 1.919
-func_b  fast    0.986 / 1.114 / 1.371      0.998 / 1.109 / 1.360
+func_a  slow    2.411 / 2.727 / 2.954      2.582 / 2.769 / 2.930
+func_a  typ     1.538 / 1.759 / 1.944      1.629 / 1.784 / 1.928
+func_a  fast    1.036 / 1.204 / 1.356      1.091 / 1.221 / 1.345
+func_b  slow    2.432 / 2.748 / 2.975      2.602 / 2.789 / 2.951
+func_b  typ     1.549 / 1.769 / 1.955      1.640 / 1.795 / 1.938
+func_b  fast    1.041 / 1.209 / 1.361      1.096 / 1.226 / 1.349
 ======  ======  =========================  =========================
 
-Modes A and B differ by at most 0.010 ns at any core clock pin, and the skew
-over the core clock's pins is 0.563 ns at the slow corner. A top that balances
-its tree against the block should take the mean (2.53 ns at the slow corner)
+Modes A and B differ by at most 0.021 ns at any core clock pin, and the skew
+over the core clock's pins is 0.543 ns at the slow corner. A top that balances
+its tree against the block should take the mean (2.73 ns at the slow corner)
 for the port registers. The pad clocks clk_a and clk_b drive the test mux at
 the block's root directly, with no buffer at the pin, so their pin load is a
 mux2_2 input and its wire.
@@ -389,18 +389,31 @@ as the only cell of a one-instance wrapper with the same clock, load and
 derates, it gave the flat figure of ``ring_out[7]`` at the slow corner within
 0.4 ps (1.7429 against 1.7425 ns).
 
-With the layout of r16 every view passes:
+With the layout of r18 (commit 68d71e7) the LEF passes, and each timing model
+misses on one port:
 
 =====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result
 =====================  ================  ==================  ======
-func_a, func_b slow    1188 each         +7.9 ps             PASS
-func_a, func_b typ     1188 each         +2.8 ps             PASS
-func_a, func_b fast    1188 each         +2.0 ps             PASS
+func_a, func_b slow    1188 each         +22.2 ps            FAIL
+func_a, func_b typ     1188 each         +13.3 ps            FAIL
+func_a, func_b fast    1188 each         +10.6 ps            FAIL
 =====================  ================  ==================  ======
 
-The largest difference at the slow corner is a hold figure of ``ring_in[0]``.
-On the layout of r13 the largest clock-to-output difference there was 6.5 ps. The check still reads
+Every figure that misses is the hold requirement of ``ring_in_start`` against
+clk_ring (rise and fall at the slow corner, fall at the others), and every
+other figure lies within the bound. The models agree to 0.1 ps with the
+timing of the tool that writes them. The two timers differ on one cell of the
+hold path to ``u_ring.header[7]``: an a22oi_1, whose input a buf_1 drives with
+a 0.18 ns slew, takes 0.115 ns in the one and 0.148 ns in the other at the
+slow corner, because they choose differently among its state-dependent arcs.
+The models therefore ask the top for up to 22 ps more hold at that port than
+sign-off's timing does, which is the safe side, and the item stands open in
+``signoff/pending``. On the layout of r16 the same port agreed within 0.5 ps
+and every model passed (largest difference +7.9 ps at the slow corner, a hold
+figure of ``ring_in[0]``).
+
+The check still reads
 each table at zero transition on its slew axes, as both the models and flat
 timing see it with no driving cell, and interpolates between load points on
 its own rather than timing the model in a wrapper.

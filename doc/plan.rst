@@ -133,13 +133,13 @@ Units
 SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers of their
 own. The gates and muxes instantiate kit cells, so synthesis keeps them.
 
-The forward difference-metric update is the one-cycle loop of the design. We
-precompute the two thresholds and four candidates one stage earlier, so the
+The forward difference-metric update is the one-cycle loop of the design. The
+two thresholds and four candidates are computed one stage earlier, so the
 loop is two compares of the metric against the thresholds in parallel with one
 add and one subtract, then a 4:1 select and a 12-bit saturation. The backward
 recursion uses the transposed terms. The G values come from 8-input max trees
 pipelined ahead of the loop. Each engine fans 16 slot LLRs into 32 branch sums,
-which we register before the max trees.
+which are registered before the max trees.
 
 A stall holds a whole lane in one cycle. A single registered run term drives
 every engine clock gate, the decode bank's SRAM gates and the SRAM read enables,
@@ -211,7 +211,7 @@ setup uncertainty, the margin is
 
   9.009 - 0.27 - 7.580 x 1.05 - 0.342 = 0.44 ns.
 
-We therefore capture every A_DOUT bit in a register with no logic in front of
+Every A_DOUT bit is therefore captured in a register with no logic in front of
 it, placed at the pin, so the pin sees about 5 fF. The SRAM clock slew is held
 under 0.15 ns. The SRAM and its capture registers share the tree down to the
 last two stages, and 5% each way on those unshared 0.4 ns costs 0.04 ns. The
@@ -230,7 +230,7 @@ Hold margin
 ~~~~~~~~~~~
 
 Hold into the SRAM inputs also binds at the slow corner, where the macros' hold
-times are largest. We size the delay at clock slew 0.15 ns and data slew
+times are largest. The delay is sized at clock slew 0.15 ns and data slew
 0.05 ns. The launching register's clock to Q is 0.36 ns at the slow corner
 (sg13g2_sdfrbpq_1, 5 fF), or 0.34 ns with the 5% early derate.
 
@@ -432,7 +432,7 @@ Area budget
 Standard cells at placement are budgeted at 1.55 mm2, from about 10,000 scan
 registers at 64 um2 and 95,000 other cells at about 10 um2. With the SRAMs that
 is 4.222 mm2, and at 62% the core needs 6.81 mm2. At 1.5:1 that is a core of
-3,196 x 2,131 um. We take a die of 3,200 x 2,150 um (6.88 mm2, aspect 1.488)
+3,196 x 2,131 um. The plan takes a die of 3,200 x 2,150 um (6.88 mm2, aspect 1.488)
 with the core inset by about 10 um, so the core is 3,180 x 2,130 um (6.773 mm2) and
 utilization is 62.3%.
 
@@ -476,8 +476,8 @@ Macro placement
 
 No two macros abut. The kit's SRAM brings Metal3 word lines and Metal1 and
 Metal2 shapes to within 0.06 um of its edges, so every macro keeps at least
-20 um to its neighbours, and the floorplan check fails on any closer pair. We
-use 20.16 um, the first multiple of both track pitches (0.42 and 0.48 um) above
+20 um to its neighbours, and the floorplan check fails on any closer pair. The
+gap is 20.16 um, the first multiple of both track pitches (0.42 and 0.48 um) above
 20 um. The gaps stay free of cells, which would have no pin access there.
 
 The eight count buffers form a west block two macros wide, flush with the north
@@ -579,7 +579,12 @@ centred in its half of the engine field.
 The metric buffers sit on the north and south core edges of the engine field
 with their pins towards their engine. Engines get placement regions next to
 their metric buffer and their channel's mouth, and soft blockages keep other
-logic out of the middle of the channels. The input stage, the timing detector
+logic out of the middle of the channels. A region admits only the cells of its
+group, so cells that the flow adds later join the group whose cells they serve:
+the tie cells of a metric buffer's test pins in the placement stage, and each
+clock leaf buffer whose sinks lie in a region in the clock-tree stage. Up to
+r17 neither did, and 448 tie cells stood up to 600 um from their pins and the
+engines' leaf buffers outside the engine field. The input stage, the timing detector
 and the ring node sit under the count-buffer block. The clock root sits at the
 south edge in the 120 um corridor east of the block, which stays free of
 macros.
@@ -623,8 +628,8 @@ Static IR drop must stay at or under 3% of the 1.2 V supply that sign-off's
 analysis takes (36 mV) on each rail, measured from the block's feed points.
 Sign-off computes it from a source at each crossing of a block TopMetal1 strap
 with the top's TopMetal2 straps, which run every 100 um
-(``doc/integration.rst``). We design the block's grid for 2.4% (28.8 mV) and
-keep the rest of the block's 3% for later ECOs. The drop in the top's grid
+(``doc/integration.rst``). The block's grid is designed for 2.4% (28.8 mV),
+keeping the rest of the block's 3% for later ECOs. The drop in the top's grid
 above the feed points is budgeted by the top against the chip's own allowance
 and is not part of the block's figure. The SRAMs draw their current through
 the macro grids (Metal4 pins, Metal5 straps, TopMetal1), which the table below
@@ -637,7 +642,7 @@ TopVia1 (4 ohm a cut), 18 ohm in all. Where a Metal5 strap lies on a rail of its
 net, the stack stops at Metal5, which is strapped to TopMetal1. The Metal5 strap's
 offset in the grid script places its centre line, so it is a whole number of rows.
 
-We size the grid at the densest 75.6 um tile of the placed design, 0.147 W/mm2
+The grid is sized at the densest 75.6 um tile of the placed design, 0.147 W/mm2
 or 0.123 A/mm2, about six times the mean of the standard-cell area. A rail of
 one net serves a band of 7.56 um, so it carries 0.93 uA per um.
 
@@ -674,7 +679,7 @@ Insertion-delay budget
 Insertion delay is at most 3.0 ns to every register and SRAM clock pin in
 func_a and func_b at every corner. The two modes agree within 0.2 ns and skew
 is at most 0.6 ns. The clock pins sit near the south centre, so the farthest
-sink is about 3.7 mm of wire away. We budget the slow corner as follows.
+sink is about 3.7 mm of wire away. The slow corner is budgeted as follows.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +750,13 @@ Clock tree as built
 
 The tree is built in the clock-tree stage from the placed design. Each clock
 gate drives its branch through a buf_8 placed beside it, leaf clusters span at
-most 40 um, the builder's skew bound is 0.10 ns, and every clock buffer whose
+most 40 um, and the builder's skew bound is 0.10 ns. Each leaf buffer then moves
+to the middle of its sinks and joins the region there, and the tree is balanced
+again: the builder had left the leaf buffers of the engines' registers outside
+the engine regions, about 300 um from their sinks on median and over 600 um
+for some (layouts up to r17). Moving the buffers above the leaves too was tried and
+raised the mean register arrival by 0.5 ns at global route, so they stay where
+the builder put them. Every clock buffer whose
 loads see more than 0.15 ns of slew at the slow corner is sized up. Leaves more
 than 0.12 ns ahead of the mean get one more buffer, except those of the clock
 unit. SRAM capture registers are clocked with their SRAM, because the read path
@@ -770,13 +781,23 @@ and the reset before it repairs timing:
   about 0.1 ns earlier.
 * Along the latest register's clock path, a buffer that drives a long wire is
   sized up where that makes the latest arrival earlier (three on the r16
-  layout), and every register clock pin more than 0.55 ns of mean latency
-  ahead of the latest gets one or two buf_2 of its own.
+  layout, twelve on that of r18), and every register clock pin more than
+  0.55 ns of mean latency ahead of the latest gets one or two buf_2 of its own
+  (none on the layout of r18).
+
+The reset tree's top level hangs on one more buf_16 beside the scan bypass
+mux, whose limit of 300 fF the wires across the die exceed (347 fF on the
+first build of the r18 layout).
 
 The figures per mode and corner, for registers and SRAMs apart, stand in the
-run record Insertion delay per mode. On the layout of r16 the largest
-insertion delay is 2.878 ns (func_b, slow corner) and the skew 0.563 ns, and
-modes A and B agree within 0.010 ns.
+run record Insertion delay per mode. On the layout of r18 the largest
+insertion delay is 2.975 ns (func_b, slow corner) and the skew 0.543 ns, and
+modes A and B agree within 0.021 ns (2.878 ns, 0.563 ns and 0.010 ns on the
+layout of r16, whose leaf buffers stood outside the engine regions). The
+moved leaves shortened the leaf wires and took the clock slew from 118 ps to
+75 ps at typical, but the stages above them now drive the longer wires: the mean register
+arrival is 0.2 ns and the latest 0.1 ns later than on r16, and the margin to
+the cap is 25 ps.
 
 The spread before the ECO comes from three groups of sinks:
 
@@ -800,8 +821,8 @@ session with one corner loaded and that corner's parasitics, so the 5% derates
 cancel, and a register on a falling edge counts from half a period. Sign-off's
 ``clock_skew_ns`` is the largest spread over every mode (scan_shift too), every
 corner and every clock of the arrival that its own audit records at each clock
-pin. On the layout of r16 both read 0.563 ns at the slow corner (0.784 ns on
-that of r13), because the flow extracts the layout as sign-off does and the
+pin. On the layout of r18 both read 0.543 ns at the slow corner (0.563 ns on
+that of r16 and 0.784 ns on that of r13), because the flow extracts the layout as sign-off does and the
 widest spread lies on clk_core in func_a and func_b.
 
 Port budgets
@@ -851,7 +872,7 @@ test enable.
 
 Scan capture (scan_mode 1, scan_en 0) clocks the ring tree and the core tree
 from clk_scan, and the functional modes false-path the crossings between them.
-We therefore add a capture check with scan_mode 1 and scan_en 0 in which every
+The project therefore adds a capture check with scan_mode 1 and scan_en 0 in which every
 crossing is timed for hold on clk_scan and repaired with delay cells.
 
 The test program holds ``rst_core_n`` and ``rst_ring_n`` released for the whole

@@ -114,11 +114,11 @@ every east output is due and no east input is late.
      - 0 / 0
      - 4.5045 / 5.2085
    * - Gate, slow
-     - 2.6483 / 2.6605
-     - 7.1528 / 7.8690
+     - 2.5310 / 2.5517
+     - 7.0355 / 7.7602
    * - Gate, fast
-     - 1.2004 / 1.2035
-     - 5.7049 / 6.4120
+     - 1.1016 / 1.1064
+     - 5.6061 / 6.3149
 
 The west ports have 3.6 ns (4.2 ns in mode B) each way and the timing
 correction 45% of the period, so no single instant honours their budgets as
@@ -146,20 +146,20 @@ Results
      - Gate, fast
    * - Switch to B, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6050 / 4.4040
-     - 4.5458 / 4.4632
+     - 4.6055 / 4.4035
+     - 4.5460 / 4.4630
    * - Switch to A, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6050 / 4.4040
-     - 4.5458 / 4.4632
+     - 4.6055 / 4.4035
+     - 4.5460 / 4.4630
    * - Steady clk_a at the mux output, high / low (ns)
      - 4.5045 / 4.5045
-     - 4.6050 / 4.4040
-     - 4.5458 / 4.4632
+     - 4.6055 / 4.4035
+     - 4.5460 / 4.4630
    * - Longest low phase, switch to B / to A (ns)
      - 22.9 / 1060.8
-     - 27.4 / 1070.3
-     - 17.1 / 1080.8
+     - 27.5 / 1070.3
+     - 17.1 / 1080.7
    * - Phases under 4.5045 ns
      - 0
      - 16,040
@@ -181,8 +181,9 @@ Results
      - FAIL
      - FAIL
 
-The figures come from seed 1 in the whole sign-off run r16 on the layout of
-commit 2705ea2. On the layout of r13 (commit ac01785), whose pad clocks still
+The figures come from seed 1 in the whole sign-off run r18 on the layout of
+commit 2ff0c4a. On the layout of r16 (commit 2705ea2) the low phase was
+4.4040 ns (slow) and 4.4632 ns (fast). On the layout of r13 (commit ac01785), whose pad clocks still
 had a buf_16 at the pin, the low phase was 4.3955 ns (slow) and 4.4602 ns
 (fast).
 
@@ -248,12 +249,12 @@ At the slow corner the SDF gives these delays along the A side:
 
 These delays are those of the layout of r08, where the low phase was
 4.5045 - 0.1115 = 4.3930 ns at the slow corner and 4.4596 ns at the fast one.
-On the layout of r13 it was 4.3955 ns and 4.4602 ns, and on that of r16, without the buf_16 at the pad, it is 4.4040 ns and 4.4632 ns. The mux2_2 and the or2_2 cause most of it.
-The clk_b side behaves the same way (5.1027 ns low and 5.3143 ns high at the
+On the layout of r13 it was 4.3955 ns and 4.4602 ns, on that of r16, without the buf_16 at the pad, 4.4040 ns and 4.4632 ns, and on that of r18 it is 4.4035 ns and 4.4630 ns. The mux2_2 and the or2_2 cause most of it.
+The clk_b side behaves the same way (5.1104 ns low and 5.3066 ns high at the
 slow corner).
 
-We looked for cells of the same functions that would pass both edges alike at
-both corners. From the kit's Liberty tables at the loads of this path (within
+Cells of the same functions that would pass both edges alike at both corners
+were searched for. From the kit's Liberty tables at the loads of this path (within
 about 2 ps of static timing on the built path), 880 combinations were
 evaluated: port buffer buf_1 to buf_16, mux2_1 or mux2_2, lgcp_1 or slgcp_1,
 root buffer buf_8 or buf_16, and for the OR stage or2_1, or2_2, nor2 with an

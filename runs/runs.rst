@@ -29,4 +29,5 @@ r14   f725989     release      +0.102          0.0       +0.097   3 edges   0   
 r15   4aad41e     release      +0.102          0.0       +0.097   3 edges   0      876,657      `r15 <r14-release.rst>`_
 r16   2705ea2     sign-off     +0.141          0.0       +0.090   3 edges   0      876,657      `r16 <r16-clock-balance.rst>`_
 r17   111506f     release      +0.141          0.0       +0.090   3 edges   0      876,657      `r17 <r17-release.rst>`_
+r18   68d71e7     sign-off     +0.545          0.0       +0.114   1 edge    0      876,657      `r18 <r18-regions.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
