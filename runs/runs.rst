@@ -30,4 +30,5 @@ r15   4aad41e     release      +0.102          0.0       +0.097   3 edges   0   
 r16   2705ea2     sign-off     +0.141          0.0       +0.090   3 edges   0      876,657      `r16 <r16-clock-balance.rst>`_
 r17   111506f     release      +0.141          0.0       +0.090   3 edges   0      876,657      `r17 <r17-release.rst>`_
 r18   68d71e7     sign-off     +0.545          0.0       +0.114   1 edge    0      876,657      `r18 <r18-regions.rst>`_
+r19   a2fc45f     release      +0.545          0.0       +0.114   1 edge    0      876,657      `r19 <r19-release.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
