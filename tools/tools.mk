@@ -9,8 +9,10 @@ synthesize = THREADS=$(THREADS) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIP
 layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_splash -threads $(THREADS) -log $(FLOW)/logs/$(or $(2),$(1)).log -exit flow/$(1).tcl > /dev/null
 
 # HAND-OFF VIEWS
-# A session of the layout tool for the views, which may run side by side: script, log.
-view_session = laypnr -no_splash -log $(2) -exit flow/$(1).tcl > /dev/null
+# A session of the layout tool for the views, which may run side by side: script, log. The timing
+# models take the procedures of VIEW_HOOKS.
+VIEW_HOOKS := tools/view_hooks.tcl
+view_session = VIEW_HOOKS=$(VIEW_HOOKS) laypnr -no_splash -log $(2) -exit flow/$(1).tcl > /dev/null
 
 # SIMULATION
 # Four states throughout. Netlists run with the kit's cell models and their timing checks off.
