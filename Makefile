@@ -190,7 +190,7 @@ $(VIEWS)/model/%.sdc: constraints/%.sdc constraints/clock_unit.tcl
 $(VIEW_LEF): $(VIEW_LAYOUT) flow/views.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS)/logs
 	VIEW=lef VIEWS=$(VIEWS) $(call view_session,views,$(VIEWS)/logs/lef.log)
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_LAYOUT) $(MODEL_SDCS) flow/views.tcl flow/settings.tcl flow/corners.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_LAYOUT) $(MODEL_SDCS) flow/views.tcl flow/settings.tcl flow/corners.tcl $(VIEW_HOOKS)
 	@mkdir -p $(VIEWS)/logs
 	VIEW=liberty TARGET=$* VIEWS=$(VIEWS) $(call view_session,views,$(VIEWS)/logs/$*.log)
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/clock_unit.tcl flow/views.tcl

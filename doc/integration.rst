@@ -389,29 +389,42 @@ as the only cell of a one-instance wrapper with the same clock, load and
 derates, it gave the flat figure of ``ring_out[7]`` at the slow corner within
 0.4 ps (1.7429 against 1.7425 ns).
 
-With the layout of r18 (commit 68d71e7) the LEF passes, and each timing model
-misses on one port:
+With the layout of r18 (commit 68d71e7) the models as r18 wrote them missed
+on one port, the hold requirement of ``ring_in_start`` against clk_ring, by up
+to +22.2 ps at the slow corner (+13.3 ps at typical, +10.6 ps at fast). The
+models agreed to 0.1 ps with the timing of the router, which writes them; the
+two timers differ on one gate of that port's hold path. Synthesis decodes the
+ring header with an a22oi_1 whose B1 and B2 carry ``ring_in_start`` and its
+complement (their AND term is always 0). The router's timer takes two inputs
+that carry one signal as switching together, which on the early side makes the
+gate faster (0.1115 ns against 0.1446 ns at the slow corner), while sign-off's
+timer takes each input alone. A first reading put the difference down to the
+choice among the gate's state-dependent arcs, which the delay reports of both
+timers disproved: both take the same arc of the table.
+
+The models are meant to give the block as sign-off times it flat, so they are
+now written with each input timed alone (``flow/views.tcl``). The layout stages keep the router's default, which is
+the stricter side for hold inside the block. Written that way from the layout
+of r18, every view passes ``make check-views``:
 
 =====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result
 =====================  ================  ==================  ======
-func_a, func_b slow    1188 each         +22.2 ps            FAIL
-func_a, func_b typ     1188 each         +13.3 ps            FAIL
-func_a, func_b fast    1188 each         +10.6 ps            FAIL
+func_a slow            1188              +6.8 ps             PASS
+func_a typ             1188              +3.4 ps             PASS
+func_a fast            1188              +2.1 ps             PASS
+func_b slow            1188              +6.3 ps             PASS
+func_b typ             1188              +3.4 ps             PASS
+func_b fast            1188              +2.0 ps             PASS
 =====================  ================  ==================  ======
 
-Every figure that misses is the hold requirement of ``ring_in_start`` against
-clk_ring (rise and fall at the slow corner, fall at the others), and every
-other figure lies within the bound. The models agree to 0.1 ps with the
-timing of the tool that writes them. The two timers differ on one cell of the
-hold path to ``u_ring.header[7]``: an a22oi_1, whose input a buf_1 drives with
-a 0.18 ns slew, takes 0.115 ns in the one and 0.148 ns in the other at the
-slow corner, because they choose differently among its state-dependent arcs.
-The models therefore ask the top for up to 22 ps more hold at that port than
-sign-off's timing does, which is the safe side, and the item stands open in
-``signoff/pending``. On the layout of r16 the same port agreed within 0.5 ps
-and every model passed (largest difference +7.9 ps at the slow corner, a hold
-figure of ``ring_in[0]``).
+The hold requirement of ``ring_in_start`` now lies within 0.8 ps of flat
+timing (0.4226 against 0.4234 ns, rise, func_a slow), and the largest
+difference is a late clock-to-output figure of ``tc_phase[0]`` (4.8947
+against 4.8878 ns). The LEF passes with 307 pins, 3010.56 x 2007.18 um and
+obstructions on Metal1 to TopMetal1. On the layout of r16 the models, written
+with the router's default, passed too (largest difference +7.9 ps at the slow
+corner, a hold figure of ``ring_in[0]``).
 
 The check still reads
 each table at zero transition on its slew axes, as both the models and flat

@@ -182,7 +182,7 @@ Results
      - FAIL
 
 The figures come from seed 1 in the whole sign-off run r18 on the layout of
-commit 2ff0c4a. On the layout of r16 (commit 2705ea2) the low phase was
+commit 68d71e7. On the layout of r16 (commit 2705ea2) the low phase was
 4.4040 ns (slow) and 4.4632 ns (fast). On the layout of r13 (commit ac01785), whose pad clocks still
 had a buf_16 at the pin, the low phase was 4.3955 ns (slow) and 4.4602 ns
 (fast).

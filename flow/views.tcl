@@ -39,6 +39,11 @@ liberty {
     # One corner per session, because with several loaded the fast model takes the slow clock-to-output.
     # The constraints are the mode's own without set_driving_cell, since the driving cell's delay would be
     # counted into every arc.
+    # Each input of a gate is timed alone, as sign-off's timer does: the router's timer would otherwise
+    # take inputs that carry one signal as switching together, and on the early side time such a gate
+    # faster than flat timing at sign-off does.
+    source $::env(VIEW_HOOKS)
+    time_inputs_one_at_a_time
     regexp {^(.*)_(slow|typ|fast)$} $target -> mode corner
     read_lef $tech_lef
     read_lef $cell_lef

@@ -132,6 +132,14 @@ RTL and power sources passed. Two failed, both listed in ``signoff/pending``:
   input a buf_1 drives with a 0.18 ns slew, at 0.115 and 0.148 ns. On the
   layout of r16 the same port agreed within 0.5 ps.
 
+  Correction, after r19: the two timers take the same arc of that a22oi_1.
+  Its B1 and B2 carry ``ring_in_start`` and its complement, and the router's
+  timer takes them as switching together, which makes the gate 33 ps faster
+  on the early side; sign-off's timer takes each input alone. The models are
+  now written with each input timed alone, and the same layout then passes
+  the view check (largest difference +6.8 ps, doc/integration.rst, Checks of
+  the views).
+
 ``make insertion-report RUN=r18 COMMIT=68d71e7`` wrote
 ``runs/insertion_delay.rst`` (PASS).
 
