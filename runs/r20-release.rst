@@ -56,3 +56,7 @@ The switch-over run on the routed netlist fails on its low phase alone, as in
 r18 and r19, and stays in ``signoff/pending``; no ring write is lost and the
 three codewords decode with no mismatch. So ``make signoff`` exits non-zero
 (make's status 2) and the design is not signed off as a whole.
+
+A clean-clone CI run (``bash .ci/run`` with an empty HOME) of commit 658ec1f,
+which adds only this record and the README's release text to 021b8fe, passed
+15 of 15 steps in 24 minutes.
