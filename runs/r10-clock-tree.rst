@@ -49,13 +49,13 @@ VSS 0.22%, power 123.4 mW.
 The clock tree with sign-off's parasitics, slow corner, clk_core register and
 SRAM clock pins (func_a):
 
-=====  ===========  ===========  ====================================
-Run    Largest (ns) Skew (ns)    Tree
-=====  ===========  ===========  ====================================
-r09    3.469        1.014        r08 tree, capture lag, wide trunk
-r10    3.441        0.962        rebuilt tree, wide trunk
-r12    3.261        0.894        rebuilt tree, default-width trunk
-=====  ===========  ===========  ====================================
+=====  ============  ============  ====================================
+Run    Largest (ns)  Skew (ns)     Tree
+=====  ============  ============  ====================================
+r09    3.469         1.014         r08 tree, capture lag, wide trunk
+r10    3.441         0.962         rebuilt tree, wide trunk
+r12    3.261         0.894         rebuilt tree, default-width trunk
+=====  ============  ============  ====================================
 
 The latest sinks are the branch stages of lanes 0 and 1 and the metric buffer
 registers in the north half, at the end of trunk arms of about 2 mm whose

@@ -1,5 +1,5 @@
 r16: core reset tree and clock balance in the ECO stage
-=====================================================
+=======================================================
 
 Run r16 is ``make signoff SIGNOFF_ARGS=--record`` on the layout of commit
 2705ea2, built from the frozen RTL of commit 34fd125. The placement, the
@@ -57,14 +57,14 @@ The steps, with ``make check-clocks`` at the slow corner (register and SRAM
 clock pins of clk_core, func_b, which is 0.01 ns later than func_a) and the
 flow's final setup slack in func_a at the slow corner:
 
-============================================  ===========  =========  ===========
-ECO stage                                     Largest (ns) Skew (ns)  Setup (ns)
-============================================  ===========  =========  ===========
-r13 (repairs only)                            3.043        0.784      +0.102
-clock balance, clock unit held early          3.010        0.595      +0.105
-and no port buffers                           2.906        0.596      +0.105
-and the core reset tree, clock unit balanced  2.878        0.563      +0.141
-============================================  ===========  =========  ===========
+============================================  ============  =========  ===========
+ECO stage                                     Largest (ns)  Skew (ns)  Setup (ns)
+============================================  ============  =========  ===========
+r13 (repairs only)                            3.043         0.784      +0.102
+clock balance, clock unit held early          3.010         0.595      +0.105
+and no port buffers                           2.906         0.596      +0.105
+and the core reset tree, clock unit balanced  2.878         0.563      +0.141
+============================================  ============  =========  ===========
 
 Up to the reset tree the worst setup path was the core reset's recovery. With
 the tree its slack is +5.35 ns, and the worst path is a data path of clk_core.
@@ -98,13 +98,13 @@ Clock slew             118 ps at typical                   118 ps
 
 Setup and hold per mode and corner, in ns:
 
-==========  ============  ============  ============
-Mode        Slow          Typical       Fast
-==========  ============  ============  ============
-func_a      +0.141/+0.249 +1.775/+0.156 +2.671/+0.090
-func_b      +0.805/+0.249 +2.398/+0.156 +3.011/+0.090
-scan_shift  +5.631/+0.249 +6.927/+0.156 +7.643/+0.090
-==========  ============  ============  ============
+==========  =============  =============  =============
+Mode        Slow           Typical        Fast
+==========  =============  =============  =============
+func_a      +0.141/+0.249  +1.775/+0.156  +2.671/+0.090
+func_b      +0.805/+0.249  +2.398/+0.156  +3.011/+0.090
+scan_shift  +5.631/+0.249  +6.927/+0.156  +7.643/+0.090
+==========  =============  =============  =============
 
 The flow's final timing (``build/flow/reports/final.summary``) gives the same
 figures to the picosecond.

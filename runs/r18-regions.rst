@@ -99,13 +99,13 @@ Overflow edges         1                                   3
 
 Setup and hold per mode and corner, in ns:
 
-==========  ============  ============  ============
-Mode        Slow          Typical       Fast
-==========  ============  ============  ============
-func_a      +0.545/+0.273 +2.272/+0.182 +2.942/+0.114
-func_b      +1.083/+0.273 +2.232/+0.182 +2.902/+0.114
-scan_shift  +5.293/+0.273 +6.713/+0.182 +7.489/+0.114
-==========  ============  ============  ============
+==========  =============  =============  =============
+Mode        Slow           Typical        Fast
+==========  =============  =============  =============
+func_a      +0.545/+0.273  +2.272/+0.182  +2.942/+0.114
+func_b      +1.083/+0.273  +2.232/+0.182  +2.902/+0.114
+scan_shift  +5.293/+0.273  +6.713/+0.182  +7.489/+0.114
+==========  =============  =============  =============
 
 The flow's final timing (``build/flow/reports/final.summary``) gives the same
 figures to the picosecond. Recovery and removal are in these figures; in the
