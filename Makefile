@@ -12,7 +12,7 @@ PLACED_DEF := $(FLOW)/$(DESIGN).placed.def
 LAYOUT_COMMON := flow/settings.tcl flow/read_design.tcl $(COMMANDS) tools/layout_hooks.tcl
 export FLOW_BUILD := $(FLOW)
 
-.PHONY: synth floorplan place route gds views check-views views-commit routed-picture timing picture early check-floorplan check-grid check-route check-clocks check-capture scan-sim xprop xprop-netlist equiv FORCE
+.PHONY: synth floorplan place route gds views check-views views-commit routed-picture timing picture early check-floorplan check-grid check-route check-clocks check-capture scan-sim xprop xprop-netlist equiv mux-path-whatif FORCE
 .SECONDARY:
 
 synth: $(NETLIST)
@@ -266,6 +266,14 @@ insertion-report: $(FINAL_DEF)
 	@test -n "$(RUN)" || { echo "INSERTION-REPORT FAIL: no run named, as in make insertion-report RUN=r09"; exit 1; }
 	-@$(MAKE) --no-print-directory -o $(FINAL_DEF) check-clocks CLOCK_CORNERS="slow typ fast" CLOCK_MODES="func_a func_b scan_shift"
 	@tclsh scripts/insertion_report.tcl $(FLOW) $(RUN) $(COMMIT) $(INSERTION_REPORT)
+
+# MUX PATH WHAT-IF
+# Cell choices for the path from the pad clocks through the glitch-free mux, tried on the routed layout in
+# memory only: the duty-cycle distortion at the mux output, and the change of insertion delay against
+# the largest one in the latency tables of check-clocks (doc/switchover.rst, Short phases at gate level).
+.PHONY: mux-path-whatif
+mux-path-whatif: $(FINAL_DEF) $(FINAL_SPEFS)
+	scripts/mux_path_whatif.sh $(FLOW) $(FLOW)/reports/mux_path
 
 # PICTURE
 $(FLOW)/stamps/picture: $(PLACED_DEF) flow/picture.tcl flow/settings.tcl FORCE

@@ -266,6 +266,18 @@ loses what the low phase gains, and no combination comes within 0.5 ps of
 zero at both corners. No choice of cells on this path keeps both phases at or
 above half the period with layout delays, so the figure stays missed.
 
+Run r21 (``make mux-path-whatif``, ``runs/r21-mux-path.rst``) tried the best
+of these choices in the routed layout itself, in memory, and also measured
+what each does to the insertion delay, which every register takes on from the
+root. It reproduces the built path's distortion (+0.1011 ns slow, +0.0414 ns
+fast). Within the 3.0 ns insertion cap, which the layout meets by 25 ps in
+func_b, the least distortion is about 0.034 ns at the slow corner (mux2_1, and
+nor2_2 with inv_1 or inv_4 gated clocks into nand2_2), a low phase of about
+4.470 ns. The choices that bring the distortion within 4 ps at both corners
+(inv_16 into nand2_2, or a buf_4 at the pad) add 0.11 to 0.16 ns at the root,
+taking the largest insertion delay to 3.06 to 3.14 ns, over the cap, and still
+miss the figure by 2.6 ps (low phase, slow) or 1.0 ps (high phase, fast).
+
 The plan judges the pulse figure in a zero-delay simulation and leaves
 duty-cycle distortion to the pulse-width check of static timing, with an
 estimate of about 0.08 ns at the slow corner. The distortion measured here is
