@@ -142,7 +142,7 @@ $(FINAL_SPEFS) $(FLOW)/$(DESIGN).spef &: $(FLOW)/stamps/final_extract
 	LAYOUT=$(FINAL_DEF) STEM=$(FLOW)/$(DESIGN) openroad -no_splash -exit flow/extract.tcl > $(FLOW)/logs/final_extract.log 2>&1
 
 REPORT_MODES := func_a func_b scan_shift
-$(FLOW)/stamps/report: $(FINAL_SPEFS) flow/report.tcl scripts/read_layout.tcl constraints/clock_unit.tcl $(REPORT_MODES:%=constraints/%.sdc) FORCE
+$(FLOW)/stamps/report: $(FINAL_SPEFS) flow/report.tcl scripts/read_layout.tcl scripts/read_corner.tcl constraints/clock_unit.tcl $(REPORT_MODES:%=constraints/%.sdc) FORCE
 	$(stamp)
 $(FLOW)/reports/final.summary: $(FLOW)/stamps/report
 	@mkdir -p $(@D)

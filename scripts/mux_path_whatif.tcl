@@ -23,12 +23,7 @@ set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/$design.def"
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/${design}_$corner.spef"}]
 set periods {a 9.009 b 10.417}
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach library [corner_libraries $corner] { read_liberty $library }
-read_def $def
-read_spef $spef
+source scripts/read_corner.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]

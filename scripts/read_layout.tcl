@@ -7,12 +7,7 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/${design}
 set result_dir $report_dir/clocks
 file mkdir $result_dir
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach library [corner_libraries $corner] { read_liberty $library }
-read_def $def
-read_spef $spef
+source scripts/read_corner.tcl
 
 # Port budgets follow the built tree, as at sign-off.
 set ::clock_tree_built 1

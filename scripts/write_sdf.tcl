@@ -7,12 +7,7 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/${design}
 set sdf $::env(SDF)
 
 # LAYOUT
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-foreach library [corner_libraries $corner] { read_liberty $library }
-read_def $def
-read_spef $spef
+source scripts/read_corner.tcl
 
 # BOUNDARY
 # The mode A constraints give the port drivers and loads. Their case analysis on the B-side gate
