@@ -267,6 +267,17 @@ insertion-report: $(FINAL_DEF)
 	-@$(MAKE) --no-print-directory -o $(FINAL_DEF) check-clocks CLOCK_CORNERS="slow typ fast" CLOCK_MODES="func_a func_b scan_shift"
 	@tclsh scripts/insertion_report.tcl $(FLOW) $(RUN) $(COMMIT) $(INSERTION_REPORT)
 
+# ANTENNA CHECK
+# The GDS against a stricter copy of the kit's antenna deck, in which a diode protects a gate only through
+# the layers made so far (scripts/check_antenna.py). Sign-off's DRC leaves antennas aside, and the
+# router's own check reads the LEF abstracts. It takes about 17 minutes on one thread and is not part of
+# make signoff. ANTENNA_GDS and ANTENNA_TOP name another layout.
+ANTENNA_GDS ?= $(GDS)
+ANTENNA_TOP ?= $(DESIGN)
+.PHONY: check-antenna
+check-antenna: $(ANTENNA_GDS)
+	python3 scripts/check_antenna.py $(ANTENNA_GDS) $(ANTENNA_TOP) $(FLOW)/reports/antenna
+
 # MUX PATH WHAT-IF
 # Cell choices for the path from the pad clocks through the glitch-free mux, tried on the routed layout in
 # memory only: the duty-cycle distortion at the mux output, and the change of insertion delay against

@@ -278,6 +278,18 @@ the whole die, so the top may route over the block only on TopMetal2 and must
 reach the signal pins from outside the outline. TopMetal2 is free over the
 whole block, and the top's power straps on it feed the block (see Power).
 
+Antenna rules
+-------------
+
+Sign-off's DRC leaves the antenna rules aside. ``make check-antenna`` judges
+the block's GDS with a stricter copy of the kit's antenna deck, in which a
+diode protects a gate only through the layers made so far
+(``scripts/check_antenna.py``). The GDS of the released layout passes with no
+marker (run r22). The nets from the block's input pins have no diode inside
+the block, so they pass with no credit for the top's drivers; the top's own
+wire to each pin is the top's to judge, with the antenna figures of the LEF
+view.
+
 SRAM test pins
 --------------
 
