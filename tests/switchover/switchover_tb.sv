@@ -2,41 +2,7 @@
 
 module switchover_tb;
 
-  // GEOMETRY
-  localparam int SYMBOLS = 3780;
-  localparam int ENGINES = 4;
-  localparam int SPAN = SYMBOLS / ENGINES;
-  localparam int MAX_CASES = 4;
-  localparam int MAX_CODEWORDS = 4;
-  localparam int CNT_DEPTH = 32768;
-  localparam int APR_DEPTH = 16384;
-  localparam int EXT_DEPTH = 32768;
-  localparam int TC_DEPTH = 16;
-  localparam int QUEUE_DEPTH = 256;
-
-  // REGISTER MAP
-  localparam logic [6:0] REG_ID = 7'h00;
-  localparam logic [6:0] REG_STATUS = 7'h01;
-  localparam logic [6:0] REG_APPLIED = 7'h02;
-  localparam logic [6:0] REG_QUEUE = 7'h03;
-  localparam logic [6:0] REG_TABLE = 7'h10;
-  localparam logic [6:0] REG_GAINS = 7'h20;
-  localparam logic [6:0] REG_ITERATIONS = 7'h21;
-  localparam logic [6:0] REG_COMMIT = 7'h22;
-  localparam logic [6:0] REG_MODE = 7'h30;
-  localparam logic [6:0] REG_PORTS = 7'h31;
-  localparam logic [15:0] CHIP_ID = 16'hC501;
-
-  localparam logic [7:0] RESP_DONE = 8'h01;
-  localparam logic [7:0] RESP_RETRY = 8'h02;
-  localparam logic [7:0] RESP_BAD = 8'h03;
-
-  localparam int ST_CLOCK_B = 3;
-  localparam int ST_COMMIT = 4;
-
-  localparam int KIND_READ_ONLY = 0;
-  localparam int KIND_CORE = 1;
-  localparam int KIND_BAD = 2;
+  `include "cuprite_siso_tb_params.svh"
 
   // TIMING
   localparam real RESET_MIN = 160.0;
@@ -57,68 +23,7 @@ module switchover_tb;
   real RING_SAMPLE;
   real RING_DRIVE;
 
-  // DUT PORTS
-  logic clk_a;
-  logic clk_b;
-  logic clk_ring;
-  logic clk_scan;
-  logic rst_core_n;
-  logic rst_ring_n;
-  logic [63:0] cnt_data;
-  logic cnt_first;
-  logic cnt_valid;
-  wire cnt_ready;
-  wire [11:0] tc_phase;
-  wire tc_valid;
-  logic [79:0] apr_data;
-  logic apr_first;
-  logic apr_valid;
-  wire apr_ready;
-  wire [95:0] ext_data;
-  wire ext_first;
-  wire ext_last;
-  wire ext_valid;
-  logic ext_ready;
-  logic [7:0] ring_in;
-  logic ring_in_start;
-  wire [7:0] ring_out;
-  wire ring_out_start;
-  logic scan_mode;
-  logic scan_en;
-  logic [7:0] scan_in;
-  wire [7:0] scan_out;
-
-  cuprite_siso dut (
-    .clk_a          (clk_a),
-    .clk_b          (clk_b),
-    .clk_ring       (clk_ring),
-    .clk_scan       (clk_scan),
-    .rst_core_n     (rst_core_n),
-    .rst_ring_n     (rst_ring_n),
-    .cnt_data       (cnt_data),
-    .cnt_first      (cnt_first),
-    .cnt_valid      (cnt_valid),
-    .cnt_ready      (cnt_ready),
-    .tc_phase       (tc_phase),
-    .tc_valid       (tc_valid),
-    .apr_data       (apr_data),
-    .apr_first      (apr_first),
-    .apr_valid      (apr_valid),
-    .apr_ready      (apr_ready),
-    .ext_data       (ext_data),
-    .ext_first      (ext_first),
-    .ext_last       (ext_last),
-    .ext_valid      (ext_valid),
-    .ext_ready      (ext_ready),
-    .ring_in        (ring_in),
-    .ring_in_start  (ring_in_start),
-    .ring_out       (ring_out),
-    .ring_out_start (ring_out_start),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  `include "cuprite_siso_tb_dut.svh"
 
   // PROBES
   // The core registers are write-only on the ring, so the read-back takes them from the register outputs.
@@ -173,73 +78,7 @@ module switchover_tb;
   bit finished;
   string first_error;
 
-  // RANDOM NUMBERS
-  logic [31:0] random_state;
-
-  function automatic logic [31:0] random_word();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
-  endfunction
-
-  function automatic int random_below(int limit);
-    if (limit <= 1)
-      return 0;
-    return int'(random_word() % limit);
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + random_below(high - low + 1);
-  endfunction
-
-  function automatic bit random_percent(int percent);
-    return random_below(100) < percent;
-  endfunction
-
-  function automatic logic [7:0] random_byte();
-    logic [31:0] word;
-    word = random_word();
-    return word[7:0];
-  endfunction
-
-  function automatic logic [63:0] random_wide();
-    return {random_word(), random_word()};
-  endfunction
-
-  // REPORTING
-  function automatic string now();
-    return $sformatf("%0.3f ns", $realtime);
-  endfunction
-
-  task automatic note(input string text);
-    $display("[%s] %s", now(), text);
-  endtask
-
-  task automatic error(input string text);
-    errors++;
-    if (errors == 1)
-      first_error = $sformatf("%s: %s", now(), text);
-    if (errors <= 40)
-      $display("[%s] MISMATCH %s", now(), text);
-    else if (errors == 41)
-      $display("[%s] further mismatches are counted only", now());
-  endtask
-
-  bit fatal_pending;
-
-  task automatic fatal(input string text);
-    error(text);
-    fatal_pending = 1;
-    wait (!fatal_pending);
-  endtask
-
-  initial begin
-    fatal_pending = 0;
-    wait (fatal_pending);
-    dump_state();
-    finish_run();
-  end
+  `include "cuprite_siso_tb_report.svh"
 
   `include "cuprite_siso_tb_cases.svh"
   `include "cuprite_siso_tb_ports.svh"
