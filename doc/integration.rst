@@ -418,7 +418,7 @@ The models are meant to give the block as sign-off times it flat, so they are
 now written with each input timed alone (``flow/views.tcl``). The layout stages keep the router's default, which is
 the stricter side for hold inside the block. Written that way from the layout
 of r18, every view passes ``make check-views``, with these figures in the
-release run r20 (commit 021b8fe):
+release runs r20 (commit 021b8fe) and r23 (commit c014f05), which agree:
 
 =====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result
