@@ -17,3 +17,4 @@ prep -top metric_gate_proof
 [files]
 rtl/siso_sequencer.v
 tests/formal/metric_gate.sv
+tests/formal/sequencer_instance.svh

@@ -17,3 +17,4 @@ prep -top sequencer_stream_proof
 [files]
 rtl/siso_sequencer.v
 tests/formal/sequencer_stream.sv
+tests/formal/sequencer_instance.svh
