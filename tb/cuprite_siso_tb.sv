@@ -33,6 +33,7 @@ module cuprite_siso_tb;
   real watchdog_ns;
   event bench_go;                        // clocks and helper processes start
   bit hold_a;                            // stops clk_a low while set
+  bit hold_b;                            // stops clk_b low while set (this bench never sets it)
   bit use_b;                             // clock the bench drives the core ports from
   bit scan_phase;                        // scan capture: core and ring run on clk_scan
   wire clk_tb = scan_phase ? clk_scan : use_b ? clk_b : clk_a;
@@ -68,55 +69,7 @@ module cuprite_siso_tb;
   `include "cuprite_siso_tb_ring.svh"
   `include "cuprite_siso_tb_tests.svh"
 
-  // CLOCKS
-  initial begin
-    clk_a = 1'b0;
-    @(bench_go);
-    #(phase_a);
-    forever begin
-      wait (!hold_a);
-      clk_a = 1'b1;
-      #(period_a / 2.0);
-      clk_a = 1'b0;
-      #(period_a / 2.0);
-    end
-  end
-
-  initial begin
-    clk_b = 1'b0;
-    @(bench_go);
-    #(phase_b);
-    forever begin
-      clk_b = 1'b1;
-      #(period_b / 2.0);
-      clk_b = 1'b0;
-      #(period_b / 2.0);
-    end
-  end
-
-  initial begin
-    clk_ring = 1'b0;
-    @(bench_go);
-    #(phase_ring);
-    forever begin
-      clk_ring = 1'b1;
-      #(period_ring / 2.0);
-      clk_ring = 1'b0;
-      #(period_ring / 2.0);
-    end
-  end
-
-  initial begin
-    clk_scan = 1'b0;
-    @(bench_go);
-    #(phase_scan);
-    forever begin
-      clk_scan = 1'b1;
-      #(period_scan / 2.0);
-      clk_scan = 1'b0;
-      #(period_scan / 2.0);
-    end
-  end
+  `include "cuprite_siso_tb_clocks.svh"
 
   localparam string case_list [4] = '{"workload", "retable", "default", "noisy"};
 
@@ -138,22 +91,10 @@ module cuprite_siso_tb;
     finished = 0;
     first_error = "";
     hold_a = 0;
+    hold_b = 0;
     use_b = 0;
     scan_phase = 0;
-    rst_core_n = 1'b1;
-    rst_ring_n = 1'b1;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 8'h00;
-    cnt_data = 64'd0;
-    cnt_first = 1'b0;
-    cnt_valid = 1'b0;
-    apr_data = 80'd0;
-    apr_first = 1'b0;
-    apr_valid = 1'b0;
-    ext_ready = 1'b0;
-    ring_in = 8'h00;
-    ring_in_start = 1'b0;
+    init_inputs();
     init_cases();
     init_ports();
     init_ring();

@@ -1,4 +1,4 @@
-  // Ports of cuprite_siso and its instance dut, shared by the benches.
+  // Ports of cuprite_siso, its instance dut and a task that idles its inputs, shared by the benches.
   // Included inside the bench modules cuprite_siso_tb and switchover_tb.
 
   // DUT PORTS
@@ -63,3 +63,21 @@
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
+
+  // Every input of the block idle: resets released, scan off, no transfer offered or taken, ring quiet.
+  task automatic init_inputs();
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    cnt_data = 64'd0;
+    cnt_first = 1'b0;
+    cnt_valid = 1'b0;
+    apr_data = 80'd0;
+    apr_first = 1'b0;
+    apr_valid = 1'b0;
+    ext_ready = 1'b0;
+    ring_in = 8'h00;
+    ring_in_start = 1'b0;
+  endtask

@@ -85,57 +85,7 @@ module switchover_tb;
   `include "cuprite_siso_tb_ring.svh"
   `include "cuprite_siso_tb_tests.svh"
 
-  // CLOCKS
-  // A held clock stops after a whole low phase and restarts with a whole high phase.
-  initial begin
-    clk_a = 1'b0;
-    @(bench_go);
-    #(phase_a);
-    forever begin
-      wait (!hold_a);
-      clk_a = 1'b1;
-      #(period_a / 2.0);
-      clk_a = 1'b0;
-      #(period_a / 2.0);
-    end
-  end
-
-  initial begin
-    clk_b = 1'b0;
-    @(bench_go);
-    #(phase_b);
-    forever begin
-      wait (!hold_b);
-      clk_b = 1'b1;
-      #(period_b / 2.0);
-      clk_b = 1'b0;
-      #(period_b / 2.0);
-    end
-  end
-
-  initial begin
-    clk_ring = 1'b0;
-    @(bench_go);
-    #(phase_ring);
-    forever begin
-      clk_ring = 1'b1;
-      #(period_ring / 2.0);
-      clk_ring = 1'b0;
-      #(period_ring / 2.0);
-    end
-  end
-
-  initial begin
-    clk_scan = 1'b0;
-    @(bench_go);
-    #(phase_scan);
-    forever begin
-      clk_scan = 1'b1;
-      #(period_scan / 2.0);
-      clk_scan = 1'b0;
-      #(period_scan / 2.0);
-    end
-  end
+  `include "cuprite_siso_tb_clocks.svh"
 
   // PORT TIMING
   // The arrival is measured only while the core runs on the clock that the bench follows.
@@ -492,20 +442,7 @@ module switchover_tb;
     hold_b = 0;
     use_b = 0;
     scan_phase = 0;
-    rst_core_n = 1'b1;
-    rst_ring_n = 1'b1;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 8'h00;
-    cnt_data = 64'd0;
-    cnt_first = 1'b0;
-    cnt_valid = 1'b0;
-    apr_data = 80'd0;
-    apr_first = 1'b0;
-    apr_valid = 1'b0;
-    ext_ready = 1'b0;
-    ring_in = 8'h00;
-    ring_in_start = 1'b0;
+    init_inputs();
     readback_checked = 0;
     readback_errors = 0;
     for (int index = 1; index <= SWITCHES; index++) begin
