@@ -78,3 +78,23 @@ r18 to r20, and stays in ``signoff/pending``; no ring write is lost, the
 read-back finds no register wrong and the three codewords decode with no
 mismatch. So ``make signoff`` exits non-zero (make's status 2) and the design
 is not signed off as a whole.
+
+A clean-clone CI run (``bash .ci/run`` with an empty HOME) of commit 970246e,
+which adds only this record and the README's release text to c014f05, passed
+15 of 15 steps in 36 minutes (2,187 s).
+
+After the release
+-----------------
+
+Two later commits change only test code: the formal harnesses of the metric
+gates and the sequencer stream share the sequencer instance from one include
+file, and the two benches also share their clock generators and the idle
+state of the block's inputs (the top-level bench then sets ``hold_b`` as well,
+since gate-level runs start its variables at random). Neither touches the RTL,
+the constraints, the flow or a view, so the layout and every figure above
+stand. On the layout that r23 built, with those commits, these checks were run
+again one by one: sign-off's bench (18 of 18 items) and gatesim (24 of 24
+items) checks, the twelve runs in the simulator, the two changed proofs (each
+proved, each control failing), and the switch-over runs, which gave the
+figures of the table above at RTL and at both gate-level corners. No release
+run was made of those commits.
