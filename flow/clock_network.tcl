@@ -45,9 +45,11 @@ proc net_length {net} {
 # Each leaf buffer of the tree goes to the middle of the sinks that it drives and joins the group of the
 # region that the middle lies in. The legalizer keeps every cell outside a region that is not in its group,
 # so without that the leaf buffers of the engines' registers stood outside the engine regions, and a leaf
-# net ran up to 600 um (median 300 um). The buffers above the leaves stay where the tree builder put them:
-# moved to the middle of their loads as well, they raised the mean register arrival by 0.5 ns at global
-# route. Cells of the clock unit, gate drivers and dont_touch cells stay where they are.
+# net ran up to 600 um (median 300 um). The tree builder also puts every buffer above the leaves outside
+# the regions, along the field's edges and up to 1,200 um from its loads. A buffer whose loads all belong
+# to one region therefore follows them in the same way, and the deepest go first so that each finds its
+# loads in place. Buffers whose loads span regions stay where the tree builder put them, as do cells of
+# the clock unit, gate drivers and dont_touch cells.
 proc place_clock_buffers {block} {
     set regions {}
     foreach region [$block getRegions] {
@@ -58,18 +60,29 @@ proc place_clock_buffers {block} {
     set buffers {}
     foreach entry [clock_network $block] {
         lassign $entry net level leaf
-        if {!$leaf} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
         if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
         if {[$inst isDoNotTouch] || [regexp {^(u_clocks\.|gate_drive_|side_)} [$inst getName]]} continue
-        lappend buffers [list $level $inst $net]
+        lappend buffers [list [expr {$leaf ? 1000 : $level}] $inst $net $leaf]
     }
+    set buffers [lsort -integer -decreasing -index 0 $buffers]
     set moved 0
     set joined 0
+    set upper 0
     foreach entry $buffers {
-        lassign $entry level inst net
+        lassign $entry level inst net leaf
+        if {!$leaf} {
+            set groups {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set group [[$iterm getInst] getGroup]
+                dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
+            }
+            if {[dict size $groups] != 1 || [dict exists $groups ""]} continue
+            incr upper
+        }
         set x 0.0
         set y 0.0
         set loads 0
@@ -97,5 +110,5 @@ proc place_clock_buffers {block} {
             }
         }
     }
-    puts "CLOCK $moved leaf buffers moved to the middle of their sinks, $joined of them into a region"
+    puts "CLOCK $moved buffers moved to the middle of their loads, $upper of them above the leaves, $joined of them into a region"
 }
