@@ -10,7 +10,7 @@ ports, registers and protocols are specified in the interface specification
 the block and what the hand-off views contain.
 
 The clock, power and view-check figures in these notes come from the routed
-layout of commit 68d71e7 (run r18), which the committed views describe. The
+layout of commit 3e3b1a2 (run r24), which the committed views describe. The
 pin map and the per-interface port timing tables were taken from the layout of
 run r08; the pins have not moved since, and the port figures differ by the
 changes of the clock tree noted in the run records.
@@ -218,22 +218,22 @@ Clock insertion delay per mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The insertion delay per mode, from the run record Insertion delay per mode
-(run r18), in ns:
+(run r24), in ns:
 
 ======  ======  =========================  =========================
 Mode    Corner  Registers min/mean/max     SRAMs min/mean/max
 ======  ======  =========================  =========================
-func_a  slow    2.411 / 2.727 / 2.954      2.582 / 2.769 / 2.930
-func_a  typ     1.538 / 1.759 / 1.944      1.629 / 1.784 / 1.928
-func_a  fast    1.036 / 1.204 / 1.356      1.091 / 1.221 / 1.345
-func_b  slow    2.432 / 2.748 / 2.975      2.602 / 2.789 / 2.951
-func_b  typ     1.549 / 1.769 / 1.955      1.640 / 1.795 / 1.938
-func_b  fast    1.041 / 1.209 / 1.361      1.096 / 1.226 / 1.349
+func_a  slow    2.349 / 2.645 / 2.853      2.531 / 2.688 / 2.789
+func_a  typ     1.498 / 1.699 / 1.855      1.586 / 1.727 / 1.763
+func_a  fast    1.002 / 1.161 / 1.285      1.054 / 1.178 / 1.229
+func_b  slow    2.378 / 2.674 / 2.882      2.560 / 2.717 / 2.818
+func_b  typ     1.513 / 1.715 / 1.870      1.601 / 1.742 / 1.778
+func_b  fast    1.009 / 1.168 / 1.292      1.062 / 1.186 / 1.237
 ======  ======  =========================  =========================
 
-Modes A and B differ by at most 0.021 ns at any core clock pin, and the skew
-over the core clock's pins is 0.543 ns at the slow corner. A top that balances
-its tree against the block should take the mean (2.73 ns at the slow corner)
+Modes A and B differ by at most 0.029 ns at any core clock pin, and the skew
+over the core clock's pins is 0.504 ns at the slow corner. A top that balances
+its tree against the block should take the mean (2.65 ns at the slow corner)
 for the port registers. The pad clocks clk_a and clk_b drive the test mux at
 the block's root directly, with no buffer at the pin, so their pin load is a
 mux2_2 input and its wire.
@@ -416,28 +416,30 @@ timers disproved: both take the same arc of the table.
 
 The models are meant to give the block as sign-off times it flat, so they are
 now written with each input timed alone (``flow/views.tcl``). The layout stages keep the router's default, which is
-the stricter side for hold inside the block. Written that way from the layout
-of r18, every view passes ``make check-views``, with these figures in the
-release runs r20 (commit 021b8fe) and r23 (commit c014f05), which agree:
+the stricter side for hold inside the block. Written that way, every view
+passes ``make check-views``, on the layout of r18 in the release runs r20
+(commit 021b8fe) and r23 (commit c014f05), and on the layout of r24 (commit
+3e3b1a2) with these figures:
 
 =====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result
 =====================  ================  ==================  ======
-func_a slow            1188              +6.8 ps             PASS
-func_a typ             1188              +3.4 ps             PASS
-func_a fast            1188              +2.1 ps             PASS
-func_b slow            1188              +6.3 ps             PASS
-func_b typ             1188              +3.4 ps             PASS
-func_b fast            1188              +2.0 ps             PASS
+func_a slow            1188              +7.2 ps             PASS
+func_a typ             1188              -3.1 ps             PASS
+func_a fast            1188              +1.9 ps             PASS
+func_b slow            1188              +6.9 ps             PASS
+func_b typ             1188              -3.2 ps             PASS
+func_b fast            1188              +1.8 ps             PASS
 =====================  ================  ==================  ======
 
-The hold requirement of ``ring_in_start`` now lies within 0.8 ps of flat
-timing (0.4226 against 0.4234 ns, rise, func_a slow), and the largest
-difference is a late clock-to-output figure of ``tc_phase[0]`` (4.8947
-against 4.8878 ns). The LEF passes with 307 pins, 3010.56 x 2007.18 um and
-obstructions on Metal1 to TopMetal1. On the layout of r16 the models, written
-with the router's default, passed too (largest difference +7.9 ps at the slow
-corner, a hold figure of ``ring_in[0]``).
+The hold requirement of ``ring_in_start`` lies within 0.6 ps of flat timing
+(0.4049 against 0.4055 ns, rise, func_a slow), and the largest difference is
+a late clock-to-output figure of ``tc_phase[0]`` (4.8575 against 4.8503 ns).
+On the layout of r18 the largest was +6.8 ps, on the same figure. The LEF
+passes with 307 pins, 3010.56 x 2007.18 um and obstructions on Metal1 to
+TopMetal1. On the layout of r16 the models, written with the router's
+default, passed too (largest difference +7.9 ps at the slow corner, a hold
+figure of ``ring_in[0]``).
 
 The check still reads
 each table at zero transition on its slew axes, as both the models and flat

@@ -754,12 +754,17 @@ most 40 um, and the builder's skew bound is 0.10 ns. Each leaf buffer then moves
 to the middle of its sinks and joins the region there, and the tree is balanced
 again: the builder had left the leaf buffers of the engines' registers outside
 the engine regions, about 300 um from their sinks on median and over 600 um
-for some (layouts up to r17). Moving the buffers above the leaves too was tried and
-raised the mean register arrival by 0.5 ns at global route, so they stay where
-the builder put them. Every clock buffer whose
-loads see more than 0.15 ns of slew at the slow corner is sized up. Leaves more
-than 0.12 ns ahead of the mean get one more buffer, except those of the clock
-unit. SRAM capture registers are clocked with their SRAM, because the read path
+for some (layouts up to r17). It does the same with the buffers above the
+leaves, which stood along the field's edges, 300 of them more than 100 um
+and some 1,200 um from their loads (layouts up to r18). Each of those whose
+loads all lie in one region now follows them in the same way, the deepest
+first, which cut the clock nets' half-perimeter length from 288 to 210 mm
+(r24). Buffers whose loads span regions or lie outside them stay where the
+builder put them: moving every buffer of the tree to the middle of its loads
+was tried on the r18 placement and raised the mean register arrival by 0.5 ns
+at global route. Every clock buffer whose loads see more than 0.15 ns of slew
+at the slow corner is sized up. Leaves more than 0.12 ns ahead of the mean get
+one more buffer, except those of the clock unit. SRAM capture registers are clocked with their SRAM, because the read path
 keeps 0.75 ns of slack at the slow corner without a lag.
 
 The builder spends skew on setup, and up to r13 the path that it spent it on
@@ -781,23 +786,27 @@ and the reset before it repairs timing:
   about 0.1 ns earlier.
 * Along the latest register's clock path, a buffer that drives a long wire is
   sized up where that makes the latest arrival earlier (three on the r16
-  layout, twelve on that of r18), and every register clock pin more than
-  0.55 ns of mean latency ahead of the latest gets one or two buf_2 of its own
-  (none on the layout of r18).
+  layout, twelve on that of r18, four on that of r24), and every register
+  clock pin more than 0.55 ns of mean latency ahead of the latest gets one or
+  two buf_2 of its own (none on the layouts of r18 and r24).
 
 The reset tree's top level hangs on one more buf_16 beside the scan bypass
 mux, whose limit of 300 fF the wires across the die exceed (347 fF on the
 first build of the r18 layout).
 
 The figures per mode and corner, for registers and SRAMs apart, stand in the
-run record Insertion delay per mode. On the layout of r18 the largest
-insertion delay is 2.975 ns (func_b, slow corner) and the skew 0.543 ns, and
-modes A and B agree within 0.021 ns (2.878 ns, 0.563 ns and 0.010 ns on the
-layout of r16, whose leaf buffers stood outside the engine regions). The
-moved leaves shortened the leaf wires and took the clock slew from 118 ps to
-75 ps at typical, but the stages above them now drive the longer wires: the mean register
-arrival is 0.2 ns and the latest 0.1 ns later than on r16, and the margin to
-the cap is 25 ps.
+run record Insertion delay per mode. On the layout of r24 the largest
+insertion delay is 2.882 ns (func_b, slow corner) and the skew 0.504 ns, and
+modes A and B agree within 0.029 ns. On the layout of r18, with the buffers
+above the leaves still outside the engine regions, the figures were 2.975 ns,
+0.543 ns and 0.021 ns, and on that of r16, whose leaf buffers stood outside
+the regions too, 2.878 ns, 0.563 ns and 0.010 ns. The moved leaves (r18)
+shortened the leaf wires and took the clock slew from 118 ps to 75 ps at
+typical, but left the stages above them to drive the long wires back into the
+field, and the margin to the cap fell to 25 ps. With those stages in the
+regions too (r24), the mean register arrival is 0.08 ns and the latest
+0.1 ns earlier than on r18, the clock slew at typical is 68 ps, and the
+margin to the cap is 118 ps.
 
 The spread before the ECO comes from three groups of sinks:
 
@@ -821,8 +830,8 @@ session with one corner loaded and that corner's parasitics, so the 5% derates
 cancel, and a register on a falling edge counts from half a period. Sign-off's
 ``clock_skew_ns`` is the largest spread over every mode (scan_shift too), every
 corner and every clock of the arrival that its own audit records at each clock
-pin. On the layout of r18 both read 0.543 ns at the slow corner (0.563 ns on
-that of r16 and 0.784 ns on that of r13), because the flow extracts the layout as sign-off does and the
+pin. On the layout of r24 both read 0.504 ns at the slow corner (0.543 ns on
+that of r18, 0.563 ns on that of r16 and 0.784 ns on that of r13), because the flow extracts the layout as sign-off does and the
 widest spread lies on clk_core in func_a and func_b.
 
 Port budgets

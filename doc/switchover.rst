@@ -114,11 +114,11 @@ every east output is due and no east input is late.
      - 0 / 0
      - 4.5045 / 5.2085
    * - Gate, slow
-     - 2.5310 / 2.5517
-     - 7.0355 / 7.7602
+     - 2.4825 / 2.5115
+     - 6.9870 / 7.7200
    * - Gate, fast
-     - 1.1016 / 1.1064
-     - 5.6061 / 6.3149
+     - 1.0747 / 1.0821
+     - 5.5792 / 6.2906
 
 The west ports have 3.6 ns (4.2 ns in mode B) each way and the timing
 correction 45% of the period, so no single instant honours their budgets as
@@ -146,19 +146,19 @@ Results
      - Gate, fast
    * - Switch to B, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6055 / 4.4035
+     - 4.6059 / 4.4031
      - 4.5460 / 4.4630
    * - Switch to A, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6055 / 4.4035
+     - 4.6059 / 4.4031
      - 4.5460 / 4.4630
    * - Steady clk_a at the mux output, high / low (ns)
      - 4.5045 / 4.5045
-     - 4.6055 / 4.4035
+     - 4.6059 / 4.4031
      - 4.5460 / 4.4630
    * - Longest low phase, switch to B / to A (ns)
      - 22.9 / 1060.8
-     - 27.5 / 1070.3
+     - 27.5 / 1070.2
      - 17.1 / 1080.7
    * - Phases under 4.5045 ns
      - 0
@@ -181,9 +181,10 @@ Results
      - FAIL
      - FAIL
 
-The figures come from seed 1 in the whole sign-off run r18 on the layout of
-commit 68d71e7. On the layout of r16 (commit 2705ea2) the low phase was
-4.4040 ns (slow) and 4.4632 ns (fast). On the layout of r13 (commit ac01785), whose pad clocks still
+The figures come from seed 1 in the whole sign-off run r24 on the layout of
+commit 3e3b1a2. On the layout of r18 (commit 68d71e7) the low phase was
+4.4035 ns (slow) and 4.4630 ns (fast), and on that of r16 (commit 2705ea2)
+4.4040 ns and 4.4632 ns. On the layout of r13 (commit ac01785), whose pad clocks still
 had a buf_16 at the pin, the low phase was 4.3955 ns (slow) and 4.4602 ns
 (fast).
 
@@ -249,7 +250,7 @@ At the slow corner the SDF gives these delays along the A side:
 
 These delays are those of the layout of r08, where the low phase was
 4.5045 - 0.1115 = 4.3930 ns at the slow corner and 4.4596 ns at the fast one.
-On the layout of r13 it was 4.3955 ns and 4.4602 ns, on that of r16, without the buf_16 at the pad, 4.4040 ns and 4.4632 ns, and on that of r18 it is 4.4035 ns and 4.4630 ns. The mux2_2 and the or2_2 cause most of it.
+On the layout of r13 it was 4.3955 ns and 4.4602 ns, on that of r16, without the buf_16 at the pad, 4.4040 ns and 4.4632 ns, on that of r18 4.4035 ns and 4.4630 ns, and on that of r24 it is 4.4031 ns and 4.4630 ns. The mux2_2 and the or2_2 cause most of it.
 The clk_b side behaves the same way (5.1104 ns low and 5.3066 ns high at the
 slow corner).
 
@@ -270,13 +271,20 @@ Run r21 (``make mux-path-whatif``, ``runs/r21-mux-path.rst``) tried the best
 of these choices in the routed layout itself, in memory, and also measured
 what each does to the insertion delay, which every register takes on from the
 root. It reproduces the built path's distortion (+0.1011 ns slow, +0.0414 ns
-fast). Within the 3.0 ns insertion cap, which the layout meets by 25 ps in
+fast). Within the 3.0 ns insertion cap, which that layout met by 25 ps in
 func_b, the least distortion is about 0.034 ns at the slow corner (mux2_1, and
 nor2_2 with inv_1 or inv_4 gated clocks into nand2_2), a low phase of about
 4.470 ns. The choices that bring the distortion within 4 ps at both corners
 (inv_16 into nand2_2, or a buf_4 at the pad) add 0.11 to 0.16 ns at the root,
 taking the largest insertion delay to 3.06 to 3.14 ns, over the cap, and still
 miss the figure by 2.6 ps (low phase, slow) or 1.0 ps (high phase, fast).
+
+The same script on the layout of r24, whose tree leaves 118 ps to the cap,
+reads +0.1015 ns and +0.0414 ns for the built path. A buf_4 at the pad with
+mux2_1 and nor2_2 with inv_1 now fits under the cap (2.965 ns) and leaves
+0.015 ns of distortion at the slow corner, a low phase of about 4.489 ns. The
+choices within 5 ps of no distortion still add about 0.16 ns at the root and
+take the largest insertion delay to 3.01 to 3.05 ns.
 
 The plan judges the pulse figure in a zero-delay simulation and leaves
 duty-cycle distortion to the pulse-width check of static timing, with an
