@@ -176,7 +176,11 @@ Not checked
 * The first trial (joining the groups in place) and the kept variant were
   judged at global route; only the kept variant was routed.
 * Hold at the fast corner is 13 ps lower than on r18 (+0.101 against
-  +0.114 ns at the flow's final timing). It was not traced further.
+  +0.114 ns). The worst hold path is now inside lane 3
+  (``terms_apr[16]`` to ``mw_data[16]``) where on r18 it was the count input
+  (``cnt_data[13]``), and both lie above the ECO stage's hold margin of
+  0.08 ns, which is what the repair aims at. Why that path lost its margin
+  was not traced further.
 * This layout has not been through a release run (``make signoff
   SIGNOFF_ARGS=--release`` from a clean checkout), so the faults kept for a
   release were not planted on it.
