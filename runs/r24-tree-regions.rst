@@ -170,6 +170,25 @@ distortion still break the cap, and even inv_16 into nand2_2 misses by 2.9 ps
 (low phase, slow) or 0.9 ps (high phase, fast). The switch-over figure stays
 open, and the pending row now quotes these figures.
 
+After the run
+-------------
+
+CI (``bash .ci/run`` with an empty HOME) on a clean clone of commit 25066fa,
+which holds this record, passed 15 of 15 steps in 2,272 s. Its flow, run from
+synthesis on, counted no global-route edge over capacity and built the final
+layout and netlist byte for byte as this run did:
+
+=========================  ================================================================
+File in build/flow         SHA-256
+=========================  ================================================================
+cuprite_siso.def           ee3708562f4286bd4e0762ed69aeecb5f4bf9d571976be7f1b6534b219fa0d1e
+cuprite_siso.v             7cdb7533ee6908f53e6a3241262c37014eebad4b689f6ffb5f97dd7e498a0a56
+=========================  ================================================================
+
+So the layout that r24 signed off is the one that a clean checkout builds.
+CI runs no DRC, LVS, IR drop or gate-level switch-over, and the whole
+sign-off of a clean checkout (a release run) is still to come.
+
 Not checked
 -----------
 
