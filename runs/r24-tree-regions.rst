@@ -109,17 +109,17 @@ later stage ran again.
 
 The clock figures, by ``make check-clocks`` at the slow corner:
 
-=====================  ====================  ====================
-Figure                 r24                   r18
-=====================  ====================  ====================
-Insertion, func_a      2.853 ns max          2.954 ns
-Insertion, func_b      2.882 ns max          2.975 ns
-Insertion, scan_shift  2.961 ns max          3.060 ns
-Mean register arrival  2.645 ns (func_a)     2.727 ns
-SRAM clock pins        2.789 ns max (func_a) 2.930 ns
-Skew, clk_core         0.504 ns              0.543 ns
-Modes A and B          0.029 ns              0.021 ns
-=====================  ====================  ====================
+=====================  =======================  ==========
+Figure                 r24                      r18
+=====================  =======================  ==========
+Insertion, func_a      2.853 ns max             2.954 ns
+Insertion, func_b      2.882 ns max             2.975 ns
+Insertion, scan_shift  2.961 ns max             3.060 ns
+Mean register arrival  2.645 ns (func_a)        2.727 ns
+SRAM clock pins        2.789 ns max (func_a)    2.930 ns
+Skew, clk_core         0.504 ns                 0.543 ns
+Modes A and B          0.029 ns                 0.021 ns
+=====================  =======================  ==========
 
 The project's own checks on the same layout: floorplan, grid, route (no
 overflow), clocks, capture (hold +0.284/+0.181/+0.101 ns, reset release
@@ -129,10 +129,11 @@ slow) and power sources passed. The stricter antenna check
 (``make check-antenna``) gave 0 markers over 31 rules on the new GDS.
 
 * The scan shift simulation failed first with ``no length given for chain
-  0``, because the build folder of this run had been seeded with the r18
-  build's databases up to placement but not with its chain list
+  0``, because the build folder of this run had been seeded with the r23
+  release build's databases up to placement but not with its chain list
   (``scan_chains.txt``, written by the unchanged stitching stage). With that
-  file in place, ``make scan-sim`` passed (8 chains of 1,032 to 1,034 registers, 3,182 shift cycles).
+  file in place, ``make scan-sim`` passed (8 chains of 1,032 to 1,034
+  registers, 3,182 shift cycles).
 * The switch-over run on the routed netlist failed on its low phase, as on
   every layout before: 4.4031 ns at the slow corner and 4.4630 ns at the fast
   one against 4.5045 ns (4.4035 and 4.4630 ns on r18), with no ring write lost
