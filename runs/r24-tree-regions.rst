@@ -186,6 +186,9 @@ cuprite_siso.def           ee3708562f4286bd4e0762ed69aeecb5f4bf9d571976be7f1b653
 cuprite_siso.v             7cdb7533ee6908f53e6a3241262c37014eebad4b689f6ffb5f97dd7e498a0a56
 =========================  ================================================================
 
+CI of commit 8819061, with the record commits that followed, passed 15 of 15
+steps on a clean clone in 2,054 s.
+
 So the layout that r24 signed off is the one that a clean checkout builds.
 CI runs no DRC, LVS, IR drop or gate-level switch-over, and the whole
 sign-off of a clean checkout (a release run) is still to come.
