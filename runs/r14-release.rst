@@ -11,7 +11,7 @@ Sign-off
 --------
 
 r14 ended **SIGNOFF FAIL**: 30 checks passed, lock, frozen and levels did not
-apply (the clean checkout has no shared lock beside it), and faults failed on
+apply (no locked limits stand beside the clean checkout), and faults failed on
 one of its 11 items. The fault ``report_over_cap`` damaged the typical SPEF and
 expected ``make insertion-report`` to fail, but that command already fails on a
 clean copy, because the report also covers the slow corner, where the

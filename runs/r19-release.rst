@@ -9,8 +9,8 @@ the final timing summary and every committed view are identical to those of
 the recorded run.
 
 The sign-off command ended **SIGNOFF PASS**: 31 checks passed, and lock,
-frozen and levels did not apply (the clean checkout has no shared lock beside
-it). All 11 faults of the project's own checks were caught, and the record
+frozen and levels did not apply (no locked limits stand beside
+the clean checkout). All 11 faults of the project's own checks were caught, and the record
 check found all 22 figures within their bounds of ``runs/signoff.csv``
 (written by r18). The excerpt is ``runs/excerpts/signoff-r19.txt``.
 
