@@ -89,3 +89,8 @@ r24, and stays in ``signoff/pending``: the high phase is 4.6059 ns (slow) and
 registers wrong and the three codewords decode with no mismatch. So ``make
 signoff`` exits non-zero (make's status 2), and the design is not signed off
 as a whole.
+
+A clean-clone CI run (``bash .ci/run`` with an empty HOME) of commit 9102803,
+which adds only this record and the README's release text to cf909c2, passed
+15 of 15 steps in 41 minutes (2,467 s) and built the same DEF and netlist
+(the SHA-256 sums above).
