@@ -419,8 +419,8 @@ now written with each input timed alone (``flow/views.tcl``). The layout stages 
 the stricter side for hold inside the block. Written that way, every view
 passes ``make check-views``, on the layout of r18 in the release runs r20
 (commit 021b8fe) and r23 (commit c014f05), and on the layout of r24 (commit
-3e3b1a2) in r24 and in the release run r25 (commit cf909c2) with these
-figures:
+3e3b1a2) in r24, in the release run r25 (commit cf909c2) and in r26 (commit
+e5dc8b3) with these figures:
 
 =====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result

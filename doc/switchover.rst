@@ -183,7 +183,8 @@ Results
 
 The figures come from seed 1 in the whole sign-off run r24 on the layout of
 commit 3e3b1a2, and the release run r25 (commit cf909c2, the same layout)
-gave the same figures. On the layout of r18 (commit 68d71e7) the low phase was
+and the recorded run r26 (commit e5dc8b3, the same layout) gave the same
+figures. On the layout of r18 (commit 68d71e7) the low phase was
 4.4035 ns (slow) and 4.4630 ns (fast), and on that of r16 (commit 2705ea2)
 4.4040 ns and 4.4632 ns. On the layout of r13 (commit ac01785), whose pad clocks still
 had a buf_16 at the pin, the low phase was 4.3955 ns (slow) and 4.4602 ns
