@@ -84,3 +84,8 @@ r24 and r25, and stays in ``signoff/pending``: the high phase is 4.6059 ns
 of 100 registers wrong and the three codewords decode with no mismatch. So
 ``make signoff`` exits non-zero (make's status 2), and the design is not
 signed off as a whole.
+
+A clean-clone CI run (``bash .ci/run`` with an empty HOME) of commit 9c1d05f,
+which adds only this record and the references to it to e5dc8b3, passed 15 of
+15 steps in 37 minutes (2,222 s) and built the same DEF and netlist (the
+SHA-256 sums above).
