@@ -38,4 +38,5 @@ r23   c014f05     release      +0.545          0.0       +0.114   1 edge    0   
 r24   3e3b1a2     sign-off     +0.554          0.0       +0.101   0         0      876,657      `r24 <r24-tree-regions.rst>`_
 r25   cf909c2     release      +0.554          0.0       +0.101   0         0      876,657      `r25 <r25-release.rst>`_
 r26   e5dc8b3     sign-off     +0.554          0.0       +0.101   0         0      876,657      `r26 <r26-record.rst>`_
+r27   d3fab4b+    function     n/a             n/a       n/a      n/a       n/a    n/a          `r27 <r27-close-window.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================

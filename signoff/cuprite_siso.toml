@@ -11,6 +11,15 @@ synth = "$flow/synth/cuprite_siso.v"
 def = "$flow/cuprite_siso.def"
 gds = "$flow/cuprite_siso.gds"
 
+# The bench with one check on the inside of the block: a STATUS value that reports the core idle is
+# never taken at an edge at which the lanes step. It runs the bench's close_window run, which closes
+# the ports at the end of an extrinsic pass while the lanes still step (tests/assertions).
+[[extra_bench]]
+top = "cuprite_siso_assert_tb"
+files = ["tests/assertions/cuprite_siso_assert_tb.sv", "tb/cuprite_siso_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=close_window +seed=12"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -1103,6 +1103,86 @@
     final_checks();
   endtask
 
+  // PORTS CLOSED AS AN EXTRINSIC PASS ENDS
+  // The lanes step while every port is quiet only between the last extrinsic word of a pass and the
+  // first of the next, and only when the other bank already holds the next codeword and the a priori
+  // buffer is full. Ports closed at the first edge of that window leave a lane step in flight. Six
+  // workload codewords are queued. For each of codewords 0 to 4, as its third extrinsic pass nears its
+  // end, clk_a stops and then steps one edge at a time, with STATUS read after each edge, and PORTS 0
+  // is queued after shift + 1 edges. The stop point moves back by shift words and the write by shift
+  // edges, so the ports close at the first edge of the window in every try, while the phase of the
+  // core's STATUS snapshots (one in about five stepped edges) differs from try to try. Every codeword
+  // must still decode bit-exact. A STATUS value that differs from the one read after the edge before
+  // was taken at the edge just made; for each such value that reports the core idle, the bench keeps
+  // the time of that edge in idle_snapshot_edge and counts it in idle_snapshots, so that a bench that
+  // sees the inside of the block can judge it (tests/assertions). The ports alone cannot show the lane
+  // step.
+  localparam int WINDOW_TRIES = 5;
+  localparam int WINDOW_PHASES = 5;
+  localparam int WINDOW_LEAD = 8;
+  localparam int WINDOW_EDGES = 16;
+
+  realtime idle_snapshot_edge;
+  int idle_snapshots;
+
+  task automatic test_close_window();
+    int workload;
+    logic [15:0] value;
+    logic [15:0] previous;
+    logic [7:0] response;
+    realtime edge_time;
+    bit known;
+    int shift;
+    int snapshots_before;
+    startup();
+    workload = find_case("workload");
+    stream(workload, 0, case_codewords[workload]);
+    stream(workload, 0, case_codewords[workload]);
+    open_ports();
+    for (int tried = 0; tried < WINDOW_TRIES; tried++) begin
+      shift = (2 + 3 * tried) % WINDOW_PHASES;
+      wait_ext(tried, 2, SPAN - 1 - WINDOW_LEAD - shift);
+      hold_a = 1;
+      #(2.0 * period_a);
+      known = 0;
+      snapshots_before = idle_snapshots;
+      for (int edges = 0; edges < shift + 1 + WINDOW_EDGES; edges++) begin
+        if (edges == shift + 1) begin
+          withdraw_ok = 1;
+          ring_write(REG_PORTS, 16'h0000, response);
+          if (response !== RESP_DONE)
+            error($sformatf("close_window: PORTS 0 answered %h with clk_a stopped", response));
+        end
+        hold_a = 0;
+        wait (clk_a === 1'b1);
+        edge_time = $realtime;
+        hold_a = 1;
+        wait (clk_a === 1'b0);
+        repeat (4)
+          @(posedge clk_ring_tb);
+        ring_read(REG_STATUS, value, response);
+        if (response === RESP_DONE) begin
+          if (known && value !== previous && value[0]) begin
+            idle_snapshot_edge = edge_time;
+            idle_snapshots++;
+          end
+          previous = value;
+        end
+        known = response === RESP_DONE;
+      end
+      if (idle_snapshots == snapshots_before)
+        error($sformatf("close_window: no STATUS value read in try %0d reported the core idle", tried));
+      hold_a = 0;
+      wait_status(8'h20, 8'h00, 10, "close_window, PORTS 0", value);
+      ports_closed_expected = 1;
+      closed_reported = 0;
+      wait_core_cycles(random_range(2, 20));
+      open_ports();
+    end
+    wait_decoded(decode_tail, "close_window");
+    final_checks();
+  endtask
+
   function automatic real watchdog_for(input string name);
     case (name)
       "workload": return 1500000.0;
@@ -1115,7 +1195,7 @@
   function automatic bit known_test(input string name);
     return name == "workload" || name == "stalls" || name == "reset_core" || name == "reset_ring" ||
            name == "reset_both" || name == "ring" || name == "switch" || name == "switch_resets" ||
-           name == "realign" || name == "noisy" || name == "default";
+           name == "realign" || name == "noisy" || name == "default" || name == "close_window";
   endfunction
 
   // Each test runs in a process of its own, which keeps the simulator's code for any one process small.
@@ -1206,6 +1286,14 @@
     @(test_go);
     if (test_name == "default") begin
       test_default();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_go);
+    if (test_name == "close_window") begin
+      test_close_window();
       test_done = 1;
     end
   end
