@@ -39,4 +39,5 @@ r24   3e3b1a2     sign-off     +0.554          0.0       +0.101   0         0   
 r25   cf909c2     release      +0.554          0.0       +0.101   0         0      876,657      `r25 <r25-release.rst>`_
 r26   e5dc8b3     sign-off     +0.554          0.0       +0.101   0         0      876,657      `r26 <r26-record.rst>`_
 r27   d3fab4b+    function     n/a             n/a       n/a      n/a       n/a    n/a          `r27 <r27-close-window.rst>`_
+r28   7bf1ea5     sign-off     +0.554          0.0       +0.101   0         0      876,657      `r28 <r28-record.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
