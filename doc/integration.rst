@@ -88,9 +88,11 @@ handshake idle, and the neighbours take part in it:
 * The outer decoder must accept that ``ext_valid`` falls without a transfer when
   the block closes its ports. The withdrawn word is offered again first when
   the ports reopen.
-* The ring controller writes PORTS with 1 only once STATUS shows the switch done
-  and both neighbours run on the selected clock. It does the same after a core
-  reset, when the block comes back in mode A.
+* The ring controller writes PORTS with 1 only once APPLIED counts the MODE
+  write and a STATUS read after that shows the switch done, and both
+  neighbours run on the selected clock. After a core reset, when the block
+  comes back in mode A, it waits instead for a STATUS read that is answered
+  0x01 and no longer reads 0x0003.
 * The outer decoder returns one a priori pass, in ascending symbol order and
   starting with ``apr_first``, for every extrinsic pass that is not marked
   ``ext_last``. It returns none for a marked pass, and never offers a priori

@@ -287,7 +287,9 @@ words of one codeword are at most 2,000 clk_core cycles apart for
 
 After the last decision of a codeword, ``tc_valid`` pulses once with the new
 ``tc_phase``, at most 8 clk_core cycles after that decision enters the timing
-detector.
+detector. That is the edge before the first edge at which ``ext_valid`` is high
+with the codeword's last extrinsic word, or an earlier one if the word waits in
+the skid buffer.
 
 Arithmetic
 ----------
@@ -426,7 +428,8 @@ with ``ring_out_start`` following ``ring_in_start``. It replaces byte 3 with its
 response and, for a read, bytes 1 and 2 with the read data. Both read bytes are
 one snapshot, taken when byte 1 passes. The node decodes every message, since a
 message carries no node field. A message whose start is followed by a new start
-before byte 3 is dropped, and the new start begins a new message.
+before byte 3 is dropped, and the new start begins a new message. Bytes of a
+dropped read that pass before the new start still carry the read data.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +442,10 @@ before byte 3 is dropped, and the new start begins a new message.
      - Done: read data given, or write queued
    * - 0x02
      - Retry: write queue full, core in reset, or no status snapshot yet
+       (data 0)
    * - 0x03
      - Bad address: write to a read-only or unmapped address, or read of a
-       write-only or unmapped one (data 0)
+       write-only or unmapped one (data 0), also while the core is in reset
 
 Register map
 ~~~~~~~~~~~~
@@ -516,9 +520,13 @@ Data is 16 bits. Unused bits read 0 and are ignored on write.
 ID and QUEUE live in the ring node. The other registers live in the core and
 are written through the write queue. STATUS and APPLIED are mirrors of a
 snapshot that the core sends over its own handshake, a new one as soon as the
-previous one is acknowledged. While the ring sees the core in reset, STATUS
-reads 0x0003 and APPLIED 0. After a ring reset, both answer retry until the
-first snapshot arrives.
+previous one is acknowledged. A snapshot is at most 10 clk_ring cycles old
+when a read's byte 1 passes while clk_core runs, so it can predate writes
+already answered 0x01. STATUS and APPLIED come from one stream of snapshots, so
+a STATUS read made after an APPLIED read that counts a write shows that write's
+effect. While the ring sees the core in reset, STATUS reads 0x0003 and APPLIED
+0 (response 0x01), also after a ring reset. After either reset, both answer
+retry until the first snapshot after the release arrives.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +549,8 @@ first snapshot arrives.
    * - 6
      - Fill bank busy (filling or full)
    * - 7
-     - Decode bank decoding
+     - Decode bank decoding, from its swap until its codeword is done, also
+       while the lanes are held
 
 Core writes
 ~~~~~~~~~~~
@@ -594,9 +603,10 @@ Resets
      - Applied whole or not at all
      - Not applied
 
-Each reset asserts at once and releases through synchronizers. The ring node is
-out of reset on the second clk_ring edge after ``rst_ring_n`` rises. A message
-that starts earlier is not answered. After ``rst_core_n`` rises, the ring
+Each reset asserts at once and releases through synchronizers. The ring node
+answers a message whose byte 0 passes on the third clk_ring edge after
+``rst_ring_n`` rises, or later. A message that starts earlier is not answered.
+After ``rst_core_n`` rises, the ring
 answers retry until it has seen the release on clk_ring, and clk_core starts
 once the A-side enable has passed its two falling-edge stages. No port accepts
 or offers a transfer while the logic behind it is in reset.
@@ -630,8 +640,9 @@ made with every handshake idle. The steps are:
 5. The core sees the new side running and the old one stopped. STATUS bit 2
    clears, bit 3 shows the clock now running, and bit 0 reads idle.
 6. The front end and the outer decoder move to the selected clock.
-7. Once STATUS shows the switch done and both neighbours run on the selected
-   clock, the controller writes PORTS with 1. The ports open, the withdrawn
+7. Once APPLIED counts the MODE write and a STATUS read after that shows the
+   switch done, and both neighbours run on the selected clock, the controller
+   writes PORTS with 1. The ports open, the withdrawn
    extrinsic word is offered first, and decoding goes on where it stopped.
 
 A MODE write of the value already selected starts no switch and leaves the
@@ -683,8 +694,10 @@ Where requests meet
      - COMMIT is pending from its application until the next swap, where the
        working copies load and it clears. A shadow write applied while COMMIT is
        pending, including in the cycle of that swap, is dropped and not counted
-       in APPLIED. Its ring response is still 0x01, so the controller checks
-       APPLIED or waits for STATUS bit 4 to clear before the next set. A COMMIT
+       in APPLIED. Its ring response is still 0x01. A STATUS read can show a
+       snapshot taken before the COMMIT was applied, so before the next set
+       the controller reads APPLIED until it counts the COMMIT and then reads
+       STATUS until bit 4 is clear. A COMMIT
        write with bit 0 at 0, or one while COMMIT is pending, is counted and
        changes nothing.
    * - Extrinsic word offered when a switch is requested
