@@ -347,6 +347,25 @@ xprop-netlist: $(NETLIST) $(CELL_MODELS)
 	@$(call simulate_netlist,xprop_tb,tests/xprop/xprop_tb.sv $(NETLIST) $(CELL_MODELS) $(SRAM_MODELS) +view=netlist,$(VERIFY)/xprop/netlist.log); \
 	$(call result,XPROP,$(VERIFY)/xprop/netlist.log)
 
+# RESET-DOMAIN CROSSINGS
+# The ring node, the core end, the clock unit and the core registers in four states, with every register
+# that takes a signal moved by the other side's reset inside its cycle made unknown. RDC_RTL_DIR runs the
+# bench on another copy of these files.
+RDC ?= build/rdc
+RDC_RTL_DIR ?= rtl
+RDC_SEEDS := 1 2 3 4 5 6 7 8
+RDC_RTL = $(addprefix $(RDC_RTL_DIR)/,siso_clocks.v siso_clock_mux.v siso_clock_latch_gate.v siso_clock_or.v siso_ring.v \
+	siso_ring_core.v siso_core_regs.v siso_sync.v siso_sync_neg.v siso_reset_sync.v) $(wildcard $(RDC_RTL_DIR)/siso_sync_clear.v)
+RDC_SOURCES = tests/rdc/rdc_tb.sv $(RDC_RTL) $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+.PHONY: rdc
+
+rdc:
+	@mkdir -p $(RDC)
+	@rm -f $(RDC)/seed_*.log
+	@for seed in $(RDC_SEEDS); do $(call simulate,rdc_tb,$(RDC_SOURCES) +seed=$$seed,$(RDC)/seed_$$seed.log); done; \
+	awk -f tests/rdc/summary.awk $(addprefix $(RDC)/seed_,$(addsuffix .log,$(RDC_SEEDS))) > $(RDC)/rdc.log; \
+	$(call result,RDC,$(RDC)/rdc.log)
+
 equiv: $(LAST_NETLIST)
 	@rm -rf $(VERIFY)/equivalence
 	@mkdir -p $(VERIFY)/equivalence/inputs
@@ -450,7 +469,7 @@ power-sources: $(FINAL_DEF)
 
 # SIGNOFF_ARGS=--release runs the release bars.
 signoff: route gds views routed-picture
-	@status=0; for check in check-floorplan check-grid check-route check-clocks check-capture scan-sim xprop equiv bench-sim proofs switchover switchover-gate check-views power-sources; do \
+	@status=0; for check in check-floorplan check-grid check-route check-clocks check-capture scan-sim xprop rdc equiv bench-sim proofs switchover switchover-gate check-views power-sources; do \
 	    $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; done; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; exit $$status
 

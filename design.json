@@ -21,6 +21,7 @@
     "rtl/siso_sram_1024x32.v",
     "rtl/siso_sram_1024x64.v",
     "rtl/siso_sync.v",
+    "rtl/siso_sync_clear.v",
     "rtl/siso_sync_neg.v",
     "rtl/siso_timing.v",
     "rtl/cuprite_siso.v"

@@ -11,7 +11,9 @@ the requirements and those plan sections alone.
 
 The bench runs named below are those of the top-level testbench. The lane
 check, the clock unit's pulse-width check and the ring unit check are unit
-benches. The floorplan check script, placed timing and ``signoff run --early``
+benches. The reset-domain crossing bench is a four-state simulation of the
+ring node, the core end of the handshakes, the clock unit and the core
+registers (``make rdc``). The floorplan check script, placed timing and ``signoff run --early``
 are flow checks.
 
 First review
@@ -229,10 +231,17 @@ Second review
        word, or take the reset of the toggle as a new write.
      - Serious
      - The crossing address and data sit in registers that the ring reset does
-       not clear. The core's request synchronizer is two clk_core stages longer
-       than the synchronized ring reset, which masks it.
+       not clear. The core end of the handshakes takes the ring reset through
+       a two-stage synchronizer in clk_core and is cleared by it on clock
+       edges, so the write strobe changes only on those edges and a core
+       register takes a whole write or none. The core's request synchronizer
+       is two clk_core stages longer than that copy, so the toggle that the
+       reset leaves is cleared before it can emerge. The ring node takes the
+       core reset on clk_ring edges in the same way, so a response or read
+       never mixes two values.
      - reset_ring (reset at each cycle of a core write), reset_both, ring unit
-       check
+       check, reset-domain crossing bench (ring reset across the cycle of a
+       write strobe, core reset across the edge of a response)
      - Fixed, covering runs pass
    * - 4
      - A bank swap during programming loads a half-written slot LLR table. Its

@@ -377,16 +377,34 @@ Resets
 
 ``rst_core_n`` asserts asynchronously in the core and in the glitch-free mux
 and is released through two-stage synchronizers in clk_a, clk_b and clk_core.
-It is also synchronized into clk_ring, where it makes the ring answer retry and
-flush its queue. ``rst_ring_n`` asserts asynchronously in the ring node and is
-released on clk_ring. Its copy in clk_core clears the core end of both
-handshakes and never touches a core register. The core's request synchronizer
-is two stages longer than that copy, so a toggle left by a ring reset is always
-cleared before it can emerge. The crossing address and data registers carry no
-reset. In scan_mode each synchronized reset is replaced by its port.
+``rst_ring_n`` asserts asynchronously in the ring node and is released on
+clk_ring. In scan_mode each of these synchronized resets is replaced by its
+port.
+
+Neither reset acts asynchronously in the other domain. Each end of the ring
+handshakes takes the other side's reset as a level through a two-stage
+synchronizer in its own clock and is cleared by it on clock edges:
+
+* In clk_ring the copy of ``rst_core_n`` makes the node answer retry, read
+  STATUS as 0x0003 and APPLIED as 0, and flush its queue and its end of both
+  handshakes. It has no reset of its own, so after a ring reset the node knows
+  at once whether the core is in reset.
+* In clk_core the copy of ``rst_ring_n`` clears the core end of both
+  handshakes, the write strobe included, and never touches a core register.
+  It is cleared by the core reset. The core's request synchronizer is two
+  stages longer than that copy, so a toggle left by a ring reset is always
+  cleared before it can emerge.
+
+No register or output takes as data a register or reset net that the other
+domain's reset clears asynchronously, outside a synchronizer's first stage, so
+a reset of one side landing anywhere in the other side's clock cycle cannot
+leave a core register, APPLIED or a ring response half-written. The crossing
+address and data registers and the status snapshot carry no reset. The two
+copies are ordinary registers in scan_mode.
 
 Each reset's minimum length is set by clk_ring, the slowest clock that it must
-clear, and is given with what each reset does in ``doc/interface.rst``.
+clear, and is given with what each reset does in the interface specification,
+section Resets.
 
 Crossings
 ---------
@@ -411,8 +429,11 @@ Crossings
      - the other side, and clk_core
      - Two-stage synchronizers
    * - rst_core_n, rst_ring_n
-     - each domain
+     - their own domains
      - Reset synchronizers
+   * - rst_core_n, rst_ring_n
+     - the other end of the ring handshakes
+     - Two-stage synchronizers, taken as a clear on clock edges
 
 A core write takes two clk_core and two clk_ring cycles, and longer while
 clk_core is switching or stopped. The ring cannot be held back, so the node
@@ -922,6 +943,10 @@ hold cells (12,998 um2) and the 12 SRAMs (2,672,300 um2) it gives, at 62%
 utilization and 1.5:1, a core of 2990.40 x 1984.50 um and a die of
 3010.56 x 2007.18 um (6.043 mm2). That outline is fixed from here on. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL has changed once since, in the ring node and the core end of its
+handshakes, so that neither reset acts asynchronously in the other domain
+(section Resets, and the second review's case 3). The change keeps the register
+count, and the layout was built again from it with the same outline.
 
 Measured figures (cell counts, utilization, timing, insertion delay, IR drop)
 are recorded in ``runs/``. Where this document quotes a delay or margin it is

@@ -73,13 +73,6 @@ module siso_clocks (
         .rst_sync_n (rst_core_sync_n)
     );
 
-    siso_reset_sync u_rst_ring_core (
-        .clk        (clk_core),
-        .rst_n      (rst_ring_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (rst_ring_core_n)
-    );
-
     siso_reset_sync u_rst_ring_ring (
         .clk        (clk_ring_t),
         .rst_n      (rst_ring_n),
@@ -87,11 +80,23 @@ module siso_clocks (
         .rst_sync_n (rst_ring_sync_n)
     );
 
-    siso_reset_sync u_rst_core_ring (
-        .clk        (clk_ring_t),
-        .rst_n      (rst_core_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (rst_core_ring_n)
+    // OTHER SIDE'S RESET
+
+    // Each end of the ring handshakes sees the other side's reset as a level synchronized to its own
+    // clock, so that reset acts there on clock edges only. The ring copy has no reset of its own, so
+    // that the node comes out of a ring reset already knowing whether the core is in reset.
+    siso_sync u_rst_ring_core (
+        .clk   (clk_core),
+        .rst_n (rst_core_sync_n),
+        .d     (rst_ring_n),
+        .q     (rst_ring_core_n)
+    );
+
+    siso_sync u_rst_core_ring (
+        .clk   (clk_ring_t),
+        .rst_n (1'b1),
+        .d     (rst_core_n),
+        .q     (rst_core_ring_n)
     );
 
     // GLITCH-FREE MUX

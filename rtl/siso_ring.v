@@ -41,7 +41,7 @@ module siso_ring (
     reg  [7:0]  mirror_status;
     reg         mirror_valid;
 
-    wire        link_rst_n;
+    wire        core_clear;
     wire        ack_seen;
     wire        status_seen;
     wire        is_write;
@@ -61,21 +61,24 @@ module siso_ring (
     reg  [7:0]  write_code;
     reg  [7:0]  next_out;
 
-    // HANDSHAKE RESET
+    // HANDSHAKE CLEAR
 
-    // Both handshake ends are cleared while either side is in reset, so no phantom toggle survives.
-    assign link_rst_n = rst_n & core_rst_n;
+    // core_rst_n is synchronized to clk. The core reset therefore clears the queue and this end of the
+    // handshakes on clock edges, and the read data and responses see it change only on them.
+    assign core_clear = ~core_rst_n;
 
-    siso_sync u_ack_sync (
+    siso_sync_clear u_ack_sync (
         .clk   (clk),
-        .rst_n (link_rst_n),
+        .rst_n (rst_n),
+        .clear (core_clear),
         .d     (write_ack),
         .q     (ack_seen)
     );
 
-    siso_sync u_status_sync (
+    siso_sync_clear u_status_sync (
         .clk   (clk),
-        .rst_n (link_rst_n),
+        .rst_n (rst_n),
+        .clear (core_clear),
         .d     (status_request),
         .q     (status_seen)
     );
@@ -102,7 +105,7 @@ module siso_ring (
             read_value = ID_VALUE;
         end else if (address == 7'h03) begin
             read_value = {13'd0, queued};
-        end else if (!core_rst_n) begin
+        end else if (core_clear) begin
             read_value = (address == 7'h01) ? 16'h0003 : 16'h0000;
         end else if (!mirror_valid) begin
             read_code = RESP_RETRY[1:0];
@@ -123,7 +126,7 @@ module siso_ring (
     always @* begin
         if (!writable) begin
             write_code = RESP_BAD_ADDR;
-        end else if (!core_rst_n || full) begin
+        end else if (core_clear || full) begin
             write_code = RESP_RETRY;
         end else begin
             write_code = RESP_DONE;
@@ -202,8 +205,13 @@ module siso_ring (
 
     // QUEUE STATE
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_count    <= 2'd0;
+            fifo_read     <= 2'd0;
+            fifo_write    <= 2'd0;
+            write_request <= 1'b0;
+        end else if (core_clear) begin
             fifo_count    <= 2'd0;
             fifo_read     <= 2'd0;
             fifo_write    <= 2'd0;
@@ -257,8 +265,11 @@ module siso_ring (
 
     assign status_take = status_seen ^ status_ack;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_ack   <= 1'b0;
+            mirror_valid <= 1'b0;
+        end else if (core_clear) begin
             status_ack   <= 1'b0;
             mirror_valid <= 1'b0;
         end else if (status_take) begin

@@ -16,32 +16,36 @@ module siso_ring_core (
     input  wire [23:0] status_word
 );
 
-    wire link_rst_n;
+    wire ring_clear;
     wire request_seen;
     wire ack_seen;
     wire take;
     wire send;
 
-    // HANDSHAKE RESET
+    // HANDSHAKE CLEAR
 
-    assign link_rst_n = rst_n & ring_rst_n;
+    // ring_rst_n is synchronized to clk, so a ring reset clears this end on clock edges and the write
+    // strobe changes only on them. The core reset alone clears it asynchronously.
+    assign ring_clear = ~ring_rst_n;
 
     // These synchronizers are two stages longer than the ring reset copy in clk_core. The toggle
     // that a ring reset leaves on the ring end is then always cleared here before it can emerge.
-    siso_sync #(
+    siso_sync_clear #(
         .STAGES (4)
     ) u_request_sync (
         .clk   (clk),
-        .rst_n (link_rst_n),
+        .rst_n (rst_n),
+        .clear (ring_clear),
         .d     (write_request),
         .q     (request_seen)
     );
 
-    siso_sync #(
+    siso_sync_clear #(
         .STAGES (4)
     ) u_ack_sync (
         .clk   (clk),
-        .rst_n (link_rst_n),
+        .rst_n (rst_n),
+        .clear (ring_clear),
         .d     (status_ack),
         .q     (ack_seen)
     );
@@ -50,8 +54,11 @@ module siso_ring_core (
 
     assign take = request_seen ^ write_ack;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_ack <= 1'b0;
+            wr_valid  <= 1'b0;
+        end else if (ring_clear) begin
             write_ack <= 1'b0;
             wr_valid  <= 1'b0;
         end else begin
@@ -76,8 +83,10 @@ module siso_ring_core (
 
     assign send = status_request == ack_seen;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_request <= 1'b0;
+        end else if (ring_clear) begin
             status_request <= 1'b0;
         end else if (send) begin
             status_request <= ~status_request;

@@ -21,12 +21,13 @@ step() {
         echo "FAIL $name ($((SECONDS - start)) s)"
         tail -n 30 "build/ci/$name.log"
     fi
-    grep -h -E '^(SIGNOFF|SCAN|XPROP|EQUIVALENCE|SELFCHECK|CASES|FLOORPLAN|GRID|ROUTE|CLOCKS?|SLEW|SWITCHOVER|PROOFS?)\b|PASS|FAIL' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
+    grep -h -E '^(SIGNOFF|SCAN|XPROP|RDC|EQUIVALENCE|SELFCHECK|CASES|FLOORPLAN|GRID|ROUTE|CLOCKS?|SLEW|SWITCHOVER|PROOFS?)\b|PASS|FAIL' "build/ci/$name.log" | tail -n 12 | sed 's/^/    /'
 }
 
 # FUNCTION
 step model make model-check
 step unit make unit
+step rdc make rdc
 step function make signoff-function
 step switchover make switchover
 step proofs make proofs

@@ -56,21 +56,28 @@ reason = "lockup latches hold scan data for half a cycle where a chain passes fr
 # CROSSINGS
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["u_clocks.u_rst_core_ring.stage", "u_clocks.u_rst_ring_core.stage"]
+reason = "each end of the ring handshakes takes the other side's reset as a level through a two-stage synchronizer in its own clock, and is cleared by it on clock edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_clocks.u_rst_core_a.stage", "u_clocks.u_rst_core_b.stage", "u_clocks.u_rst_core_core.stage", "u_clocks.u_rst_core_ring.stage"]
+to = ["u_clocks.u_rst_core_a.stage", "u_clocks.u_rst_core_b.stage", "u_clocks.u_rst_core_core.stage"]
 reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in each domain it clears"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_clocks.u_rst_ring_core.stage", "u_clocks.u_rst_ring_ring.stage"]
-reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer in the ring and core domains"
+to = ["u_clocks.u_rst_ring_ring.stage"]
+reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer in the ring domain"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.write_request", "u_ring.status_ack", "u_ring_core.write_ack", "u_ring_core.status_request"]
-reason = "toggle handshakes between the ring and the core, each through its own synchronizer"
+gated_by = ["u_clocks.u_rst_core_ring.stage[1]", "u_clocks.u_rst_ring_core.stage[1]"]
+reason = "toggle handshakes between the ring and the core, each through its own synchronizer, which the other side's synchronized reset clears on clock edges"
 
 [[crossing]]
 scheme = "synchroniser"

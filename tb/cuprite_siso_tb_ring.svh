@@ -3,6 +3,8 @@
   logic [7:0] ring_seen_byte [0:255];
   logic ring_seen_start [0:255];
   bit ring_seen_core_low [0:255];        // rst_core_n low at the sample
+  int ring_seen_core_edges [0:255];      // clk_ring edges since rst_core_n fell, this one included
+  int core_low_edges;
   int ring_seen_resets [0:255];          // ring resets so far at the sample
   bit snapshot_seen;                     // STATUS or APPLIED answered since the last reset
   int ring_settled;                      // clk_ring edges since rst_ring_n rose
@@ -38,6 +40,7 @@
   task automatic init_ring();
     ring_cycle = 0;
     ring_settled = 0;
+    core_low_edges = 0;
     ring_position = 4;
     ring_reading = 0;
     ring_busy = 0;
@@ -100,12 +103,19 @@
   // still on ring_in when ring_out is sampled.
   always @(posedge clk_ring_tb) begin
     logic reset_at_edge;
+    logic core_at_edge;
     reset_at_edge = rst_ring_n;
+    core_at_edge = rst_core_n;
     #(RING_SAMPLE);
+    if (core_at_edge === 1'b1)
+      core_low_edges = 0;
+    else if (core_low_edges < 1000)
+      core_low_edges++;
     ring_cycle++;
     ring_seen_byte[ring_cycle % 256] = ring_out;
     ring_seen_start[ring_cycle % 256] = ring_out_start;
     ring_seen_core_low[ring_cycle % 256] = rst_core_n !== 1'b1;
+    ring_seen_core_edges[ring_cycle % 256] = core_low_edges;
     ring_seen_resets[ring_cycle % 256] = ring_reset_count;
     if (reset_at_edge !== 1'b1 || rst_ring_n !== 1'b1)
       ring_settled = 0;
@@ -220,7 +230,9 @@
   // may be answered after it.
   task automatic judge_read(input int first, input int settled, input int core_epoch);
     int kind;
+    int core_edges;
     bit core_low;
+    bit stale;
     bit same_core;
     if (reply_lost || reply_response === 8'h00) begin
       if (settled >= 2 && ring_seen_resets[(first + 3) % 256] == ring_seen_resets[(first - 1) % 256])
@@ -230,9 +242,13 @@
     if (settled == 0)
       error($sformatf("read of register %h answered although it started before the ring node was out of reset",
                       request_address));
+    // The node sees a core reset from the third or fourth clk_ring edge after its fall. A read whose byte 1
+    // leaves on one of the first three edges may still give the snapshot taken before it.
     kind = register_kind(request_address);
-    core_low = ring_seen_core_low[first % 256] && ring_seen_core_low[(first + 1) % 256];
-    same_core = core_epoch == core_reset_count;
+    core_edges = ring_seen_core_edges[(first + 1) % 256];
+    core_low = core_edges >= 4;
+    stale = core_edges >= 1 && core_edges < 4;
+    same_core = core_epoch == core_reset_count && !stale;
     if (kind == KIND_READ_ONLY) begin
       if (reply_response === RESP_RETRY && (request_address == REG_STATUS || request_address == REG_APPLIED) &&
           !snapshot_seen && !core_low)
@@ -255,8 +271,8 @@
       else if (request_address == REG_QUEUE && (reply_value[15:3] !== 13'd0 || reply_value[2:0] > 3'd4))
         error($sformatf("QUEUE read %h", reply_value));
       // The node answers STATUS 0003 and APPLIED 0 for a core it sees in reset, and neither is a snapshot.
-      if (reply_response === RESP_DONE && ((request_address == REG_STATUS && reply_value[1] === 1'b0) ||
-                                           (request_address == REG_APPLIED && reply_value !== 16'h0000)))
+      if (reply_response === RESP_DONE && !stale && ((request_address == REG_STATUS && reply_value[1] === 1'b0) ||
+                                                     (request_address == REG_APPLIED && reply_value !== 16'h0000)))
         snapshot_seen = 1;
     end else begin
       if (reply_response !== RESP_BAD)
@@ -267,13 +283,17 @@
   endtask
 
   // Writes are decided as byte 3 passes, three samples after the start. A write cut by a ring reset after
-  // that point may or may not land, so it only widens the APPLIED bounds.
+  // that point may or may not land, so it only widens the APPLIED bounds. The node sees a core reset from
+  // the third or fourth clk_ring edge after its fall, so a write whose byte 3 passes on one of the first
+  // three may be answered done, and it is then discarded with the queue.
   task automatic judge_write(input int first, input int settled);
+    int core_edges;
     bit core_low;
     bit core_settled;
     bit reset_before;
     bit reset_after;
-    core_low = ring_seen_core_low[(first + 2) % 256] && ring_seen_core_low[(first + 3) % 256];
+    core_edges = ring_seen_core_edges[(first + 3) % 256];
+    core_low = core_edges >= 4;
     core_settled = 1;
     for (int sample = first - 2; sample <= first + 3; sample++)
       if (ring_seen_core_low[sample % 256])
@@ -300,12 +320,12 @@
     end
     if (core_low) begin
       if (reply_response !== RESP_RETRY)
-        error($sformatf("write to register %h during core reset answered %h, expected retry", request_address,
-                        reply_response));
+        error($sformatf("write to register %h on clk_ring edge %0d of a core reset answered %h, expected retry",
+                        request_address, core_edges, reply_response));
       else
         retry_seen++;
     end else if (reply_response === RESP_DONE) begin
-      if (rst_core_n !== 1'b1 || ring_seen_core_low[(first + 3) % 256])
+      if (rst_core_n !== 1'b1 || core_edges > 0 || ring_seen_core_low[(first + 3) % 256])
         ;
       else if (reset_after)
         applied_high++;

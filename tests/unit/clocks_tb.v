@@ -165,19 +165,109 @@ module clocks_tb;
 
     // RESET CHECKS
 
-    always @(rst_core_n or rst_core_sync_n or rst_core_ring_n) begin
+    // Each domain's own synchronized reset asserts at once.
+    always @(rst_core_n or rst_core_sync_n) begin
         #0.001;
-        if (!rst_core_n && (rst_core_sync_n || rst_core_ring_n)) begin
+        if (!rst_core_n && rst_core_sync_n) begin
             errors = errors + 1;
             $display("ERROR: synchronized core reset not asserted at %0.3f ns", $realtime);
         end
     end
 
-    always @(rst_ring_n or rst_ring_sync_n or rst_ring_core_n) begin
+    always @(rst_ring_n or rst_ring_sync_n) begin
         #0.001;
-        if (!rst_ring_n && (rst_ring_sync_n || rst_ring_core_n)) begin
+        if (!rst_ring_n && rst_ring_sync_n) begin
             errors = errors + 1;
             $display("ERROR: synchronized ring reset not asserted at %0.3f ns", $realtime);
+        end
+    end
+
+    // The other side's copy follows its source on the second or third edge of its own clock, and changes
+    // at no other time. The clk_core copy of the ring reset is also cleared at once by the core reset.
+    reg     core_copy_level;
+    reg     core_copy_previous;
+    integer core_copy_edges;
+    real    core_copy_edge_time;
+    reg     ring_copy_level;
+    reg     ring_copy_previous;
+    integer ring_copy_edges;
+    real    ring_copy_edge_time;
+    integer copy_checks;
+
+    initial begin
+        core_copy_level     = 1'b0;
+        core_copy_previous  = 1'b0;
+        core_copy_edges     = 100;
+        core_copy_edge_time = -1.0;
+        ring_copy_level     = 1'b0;
+        ring_copy_previous  = 1'b0;
+        ring_copy_edges     = 100;
+        ring_copy_edge_time = -1.0;
+        copy_checks         = 0;
+    end
+
+    task check_copy;
+        input       copy;
+        input       level;
+        input       previous;
+        input integer edges;
+        input [8*24-1:0] name;
+        begin
+            copy_checks = copy_checks + 1;
+            if ((edges >= 3 && copy !== level) || (edges <= 1 && copy !== previous)) begin
+                errors = errors + 1;
+                $display("ERROR: %0s is %b on edge %0d after its source went %b at %0.3f ns", name, copy, edges, level, $realtime);
+            end
+        end
+    endtask
+
+    always @(posedge clk_ring_t) begin
+        ring_copy_edge_time = $realtime;
+        if (rst_core_n !== ring_copy_level) begin
+            ring_copy_previous = ring_copy_level;
+            ring_copy_level    = rst_core_n;
+            ring_copy_edges    = 1;
+        end else if (ring_copy_edges < 100) begin
+            ring_copy_edges = ring_copy_edges + 1;
+        end
+        #0.001;
+        check_copy(rst_core_ring_n, ring_copy_level, ring_copy_previous, ring_copy_edges, "clk_ring core reset");
+    end
+
+    always @(posedge clk_core) begin
+        core_copy_edge_time = $realtime;
+        if ((rst_ring_n & rst_core_sync_n) !== core_copy_level) begin
+            core_copy_previous = core_copy_level;
+            core_copy_level    = rst_ring_n & rst_core_sync_n;
+            core_copy_edges    = 1;
+        end else if (core_copy_edges < 100) begin
+            core_copy_edges = core_copy_edges + 1;
+        end
+        #0.001;
+        if (rst_core_sync_n) begin
+            check_copy(rst_ring_core_n, core_copy_level, core_copy_previous, core_copy_edges, "clk_core ring reset");
+        end
+    end
+
+    always @(rst_core_ring_n) begin
+        if ($realtime > 0.0 && $realtime != ring_copy_edge_time) begin
+            errors = errors + 1;
+            $display("ERROR: clk_ring core reset changed between clk_ring edges at %0.3f ns", $realtime);
+        end
+    end
+
+    always @(rst_ring_core_n or rst_core_sync_n) begin
+        #0.001;
+        if (!rst_core_sync_n && rst_ring_core_n !== 1'b0) begin
+            errors = errors + 1;
+            $display("ERROR: clk_core ring reset not cleared by the core reset at %0.3f ns", $realtime);
+        end
+    end
+
+    always @(rst_ring_core_n) begin
+        if ($realtime > 0.0 && $realtime != core_copy_edge_time && rst_core_sync_n) begin
+            errors = errors + 1;
+            $display("ERROR: clk_core ring reset changed between clk_core edges at %0.3f ns", $realtime);
         end
     end
 
@@ -322,7 +412,7 @@ module clocks_tb;
                 errors = errors + 1;
                 $display("ERROR: scan_mode clock mismatch at %0.3f ns (clk_core %b clk_ring_t %b clk_scan %b)", $realtime, clk_core, clk_ring_t, clk_scan);
             end
-            if (rst_core_sync_n !== rst_core_n || rst_core_ring_n !== rst_core_n || rst_ring_sync_n !== rst_ring_n || rst_ring_core_n !== rst_ring_n) begin
+            if (rst_core_sync_n !== rst_core_n || rst_ring_sync_n !== rst_ring_n) begin
                 errors = errors + 1;
                 $display("ERROR: scan_mode reset not taken from its port at %0.3f ns", $realtime);
             end
@@ -338,7 +428,7 @@ module clocks_tb;
             end
         end
 
-        $display("clocks_tb: seed %0d, %0d switches, %0d core resets, %0d ring resets, narrowest clk_core phase %0.4f ns", first_seed, switches, core_resets, ring_resets, narrowest);
+        $display("clocks_tb: seed %0d, %0d switches, %0d core resets, %0d ring resets, %0d reset copy checks, narrowest clk_core phase %0.4f ns", first_seed, switches, core_resets, ring_resets, copy_checks, narrowest);
         if (errors != 0) begin
             $display("clocks_tb: FAIL with %0d errors", errors);
             $fatal(1, "clocks_tb failed");

@@ -233,9 +233,39 @@ module ring_tb;
         end
     end
 
-    // Either reset discards every write that has not been applied yet.
-    always @(negedge rst_core_n or negedge rst_ring_n) begin
+    // A core reset discards every write that has not been applied yet. The core end sees a ring reset on
+    // the third or fourth clk_core edge after its fall, so the write in the crossing may still land on
+    // the first four edges, and only that one.
+    integer ring_reset_edges;
+    reg     ring_reset_window;
+
+    initial begin
+        ring_reset_edges  = 0;
+        ring_reset_window = 1'b0;
+    end
+
+    always @(negedge rst_core_n) begin
         head = tail;
+        ring_reset_window = 1'b0;
+    end
+
+    always @(negedge rst_ring_n) begin
+        if (tail > head + 1) begin
+            tail = head + 1;
+        end
+        ring_reset_edges  = 0;
+        ring_reset_window = 1'b1;
+    end
+
+    always @(posedge clk_core) begin
+        if (ring_reset_window) begin
+            ring_reset_edges = ring_reset_edges + 1;
+            #0.001;
+            if (ring_reset_edges >= 4) begin
+                head = tail;
+                ring_reset_window = 1'b0;
+            end
+        end
     end
 
     // FORWARDING CHECK
@@ -321,7 +351,8 @@ module ring_tb;
                 errors = errors + 1;
                 $display("ERROR: write data %h came back as %h at %0.3f ns", data, read_data, $realtime);
             end
-            if (is_write && response == 8'h01) begin
+            // a write accepted on the first clk_ring edges of a core reset is discarded with the queue
+            if (is_write && response == 8'h01 && rst_core_n) begin
                 expected[tail % 256] = {address, data};
                 tail = tail + 1;
                 accepted = accepted + 1;
