@@ -177,7 +177,8 @@ VIEW_LAYOUT := $(if $(KEEP_LAYOUT),,$(FINAL_DEF) $(CORNER_SPEFS))
 MODEL_SDCS := $(VIEW_MODES:%=$(VIEWS)/model/%.sdc)
 VIEW_LEF := $(VIEWS)/$(DESIGN).lef
 VIEW_LIBERTY := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.lib))
-VIEW_SDC := $(foreach mode,$(VIEW_MODES) scan_shift,$(VIEWS)/$(DESIGN)_$(mode).sdc)
+SDC_MODES := $(VIEW_MODES) scan_shift
+VIEW_SDC := $(SDC_MODES:%=$(VIEWS)/$(DESIGN)_%.sdc)
 VIEW_FILES := $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SDC) $(LAYOUT_FILES:%=$(VIEWS)/%) $(VIEWS)/$(DESIGN).gds
 views: $(VIEW_FILES)
 
@@ -193,7 +194,13 @@ $(VIEW_LEF): $(VIEW_LAYOUT) flow/views.tcl flow/settings.tcl
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_LAYOUT) $(MODEL_SDCS) flow/views.tcl flow/settings.tcl flow/corners.tcl $(VIEW_HOOKS)
 	@mkdir -p $(VIEWS)/logs
 	VIEW=liberty TARGET=$* VIEWS=$(VIEWS) $(call view_session,views,$(VIEWS)/logs/$*.log)
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/clock_unit.tcl flow/views.tcl
+# The SDC views count each budget from a fixed reference register, which the timer that sign-off uses
+# finds on the routed layout at each corner, one session a corner.
+VIEW_REFERENCES := $(foreach mode,$(SDC_MODES),$(VIEW_CORNERS:%=$(VIEWS)/reference/$(mode)_%.tcl))
+$(VIEW_REFERENCES): $(VIEWS)/reference/%.tcl: $(VIEW_LAYOUT) $(SDC_MODES:%=constraints/%.sdc) constraints/clock_unit.tcl flow/views.tcl flow/settings.tcl flow/corners.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEW=reference TARGET=$* VIEWS=$(VIEWS) openroad -no_splash -exit flow/views.tcl > $(VIEWS)/logs/$*_reference.log 2>&1
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_LAYOUT) constraints/%.sdc flow/views.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reference/%_$(corner).tcl)
 	@mkdir -p $(VIEWS)/logs
 	VIEW=sdc TARGET=$* VIEWS=$(VIEWS) $(call view_session,views,$(VIEWS)/logs/$*_sdc.log)
 $(LAYOUT_FILES:%=$(VIEWS)/%): $(VIEWS)/%: $(if $(KEEP_LAYOUT),,$(FLOW)/%)
@@ -204,10 +211,12 @@ $(VIEWS)/$(DESIGN).gds: $(if $(KEEP_LAYOUT),,$(GDS))
 	cp $(GDS) $@
 
 # VIEW CHECKS
-# check-views holds the abstract to the routed DEF, and each timing model to flat timing of the routed
-# block at its corner and mode. views-commit refreshes the committed LEF, Liberty and SDC from a build.
+# check-views holds the abstract to the routed DEF, each timing model to flat timing of the routed
+# block at its corner and mode, and each SDC view, read in a plain timer with the hand-off netlist and
+# SPEF, to the port delays of sign-off's reading of the mode. views-commit refreshes the committed LEF,
+# Liberty and SDC from a build.
 COMMITTED_VIEWS := views
-check-views: $(VIEW_LEF) $(VIEW_LIBERTY) $(MODEL_SDCS) $(VIEW_LAYOUT)
+check-views: $(VIEW_LEF) $(VIEW_LIBERTY) $(MODEL_SDCS) $(VIEW_SDC) $(LAYOUT_FILES:%=$(VIEWS)/%) $(VIEW_LAYOUT)
 	@mkdir -p $(VIEWS)/checks
 	@status=0; \
 	log=$(VIEWS)/checks/lef.log; \
@@ -217,6 +226,16 @@ check-views: $(VIEW_LEF) $(VIEW_LIBERTY) $(MODEL_SDCS) $(VIEW_LAYOUT)
 	    log=$(VIEWS)/checks/$${mode}_$$corner.log; \
 	    VIEW=liberty MODE=$$mode CORNER=$$corner VIEWS=$(VIEWS) openroad -no_splash -exit scripts/check_views.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^VIEWS (PASS|FAIL) ' $$log || { echo "VIEWS FAIL $$mode $$corner: no result, see $$log"; status=1; }; \
+	done; done; \
+	mkdir -p $(VIEWS)/checks/sdc; \
+	for corner in $(VIEW_CORNERS); do ( for mode in $(SDC_MODES); do \
+	    scripts/check_sdc_views.sh $$mode $$corner $(VIEWS)/$(DESIGN)_$$mode.sdc $(VIEWS)/$(DESIGN).v \
+	        $(VIEWS)/$(DESIGN)_$$corner.spef $(VIEWS)/checks/sdc > $(VIEWS)/checks/sdc/$${mode}_$$corner.result; \
+	done ) & done; wait; \
+	for corner in $(VIEW_CORNERS); do for mode in $(SDC_MODES); do \
+	    result=$(VIEWS)/checks/sdc/$${mode}_$$corner.result; \
+	    grep -E '^VIEWS (PASS|FAIL) ' $$result || { echo "VIEWS FAIL $$mode $$corner: no result, see $$result"; status=1; }; \
+	    grep -q '^VIEWS PASS ' $$result || status=1; \
 	done; done; exit $$status
 
 views-commit: $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SDC)

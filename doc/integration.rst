@@ -361,9 +361,22 @@ stay in the build folder.
      - The flow's own extraction, written once for each RC corner. The Liberty
        check times the routed block with them
    * - SDC (func_a, func_b, scan_shift)
-     - The mode's constraints with every exception and its reason, made
-       standalone by taking in the clock unit's queries
-     - Same text as the constraints that sign-off judges
+     - The mode's constraints with every exception and its reason,
+       standalone, with each port budget counted from a reference register
+     - check-views: read in a plain timer, and every port delay against
+       sign-off's reading of the mode at each corner
+
+The SDC views source no file. The clock unit's pins are written by name, and
+every port budget names one register clock pin as its ``-reference_pin``, the
+one whose clock arrival stays nearest the mean of its clock's registers at the
+slow, typical and fast corners, so one file serves every corner and the top's
+timer takes the arrival at that pin through its own tree. check-views reads
+each view in OpenSTA with the sign-off installation hidden and holds every
+input and output delay, as the arrival or required time that it implies at the
+port, to sign-off's reading of the mode's constraints on the same layout within
+5 ps at each corner, which covers the reference register's gap to each
+corner's mean (at most 2.5 ps on the current layout, given in the view) and
+that of sign-off's own choice (under 0.2 ps).
 
 Each timing model is written in a session with one corner loaded, because the
 fast model takes the slow clock-to-output when several corners are loaded. It
