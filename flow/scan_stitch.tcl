@@ -54,25 +54,39 @@ foreach inst [$block getInsts] {
 }
 
 # UNITS
-# A register whose only load is the D pin of another register in the same tree stays just ahead of it in the chain.
-# That keeps each synchronizer's stages in order, so no chain leaves a first stage for anything but its second.
-foreach inst $flops {
+# A register whose only load is the D pin of another register in the same tree, directly or through one gate that
+# loads nothing else, stays just ahead of it in the chain. That keeps each synchronizer's stages in order, those
+# with a clear gate between the stages too, so no chain leaves a first stage for anything but its second.
+proc only_loads {iterms} {
     set loads {}
-    foreach pin {Q Q_N} {
-        set iterm [$inst findITerm $pin]
+    foreach iterm $iterms {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
         foreach load [$net getITerms] { if {$load ne $iterm} { lappend loads $load } }
         foreach bterm [$net getBTerms] { lappend loads $bterm }
     }
+    return $loads
+}
+foreach inst $flops {
+    set loads [only_loads [list [$inst findITerm Q] [$inst findITerm Q_N]]]
     if {[llength $loads] != 1} continue
     set load [lindex $loads 0]
-    if {[catch {$load getInst} next] || [[$load getMTerm] getName] ne "D"} continue
+    if {[catch {$load getInst} next]} continue
+    if {[[$load getMTerm] getName] ne "D" && [[$next getMaster] getName] ni $scan_flops} {
+        set outputs [lmap iterm [$next getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+        if {[llength $outputs] != 1} continue
+        set loads [only_loads $outputs]
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[catch {$load getInst} next]} continue
+    }
+    if {[[$load getMTerm] getName] ne "D"} continue
     if {$next eq $inst || ![info exists tree_of($next)] || [info exists previous($next)]} continue
     if {$tree_of($next) ne $tree_of($inst) || $falling($next) != $falling($inst)} continue
     set following($inst) $next
     set previous($next) $inst
 }
+puts "SCAN [array size following] registers kept just ahead of their only load"
 # Heads come first, and a ring of such registers is opened wherever it is met.
 set heads {}
 foreach inst $flops { if {![info exists previous($inst)]} { lappend heads $inst } }

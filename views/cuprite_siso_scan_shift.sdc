@@ -41,24 +41,24 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_*]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" {rst_* cnt_* apr_* ext_* ring_* scan_*}]
 set_load 0.020 [all_outputs]
 
-# clk_core budgets count from the clock arrival at g_lane[1].u_engine.terms_order1$_DFF_P_/CLK, the register that stays nearest
-# the mean arrival at clk_core's registers at every corner (within 2.5 ps of 2.751, 1.779, 1.230 ns at slow, typ, fast).
-# clk_scan_ring budgets count from the clock arrival at u_ring.read_response[0]$_DFFE_PP0P_/CLK, the register that stays nearest
-# the mean arrival at clk_scan_ring's registers at every corner (within 1.2 ps of 1.152, 0.722, 0.488 ns at slow, typ, fast).
+# clk_core budgets count from the clock arrival at g_count[4].u_buffer.capture[48]$_DFF_P_/CLK, the register that stays nearest
+# the mean arrival at clk_core's registers at every corner (within 1.5 ps of 2.581, 1.649, 1.126 ns at slow, typ, fast).
+# clk_scan_ring budgets count from the clock arrival at u_ring.write_addr[3]$_DFFE_PP_/CLK, the register that stays nearest
+# the mean arrival at clk_scan_ring's registers at every corner (within 2.2 ps of 1.053, 0.663, 0.445 ns at slow, typ, fast).
 
 # CORE PORTS
 set inputs [get_ports {cnt_data* cnt_first cnt_valid apr_data* apr_first apr_valid ext_ready scan_in*}]
 set outputs [get_ports {cnt_ready tc_* apr_ready ext_data* ext_first ext_last ext_valid scan_out*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[1].u_engine.terms_order1$_DFF_P_/CLK}] -max 8.0 $inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[1].u_engine.terms_order1$_DFF_P_/CLK}] -min 0.0 $inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[1].u_engine.terms_order1$_DFF_P_/CLK}] -max 8.0 $outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[1].u_engine.terms_order1$_DFF_P_/CLK}] -min 0.0 $outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max 8.0 $inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 $inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max 8.0 $outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 $outputs
 
 # RING PORTS
-set_input_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.read_response[0]$_DFFE_PP0P_/CLK}] -max 8.0 [get_ports {ring_in* ring_in_start}]
-set_input_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.read_response[0]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_start}]
-set_output_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.read_response[0]$_DFFE_PP0P_/CLK}] -max 8.0 [get_ports {ring_out* ring_out_start}]
-set_output_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.read_response[0]$_DFFE_PP0P_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_start}]
+set_input_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -max 8.0 [get_ports {ring_in* ring_in_start}]
+set_input_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_start}]
+set_output_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -max 8.0 [get_ports {ring_out* ring_out_start}]
+set_output_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_start}]
 
 # CROSSINGS
 set ring_registers [all_registers -clock clk_scan_ring -edge_triggered -cells]
