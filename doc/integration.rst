@@ -10,7 +10,8 @@ ports, registers and protocols are specified in the interface specification
 the block and what the hand-off views contain.
 
 The clock, power and view-check figures in these notes come from the routed
-layout of commit 3e3b1a2 (run r24), which the committed views describe. The
+layout of commit e8c9794 (runs r31 and r32), which the committed views
+describe. The
 pin map and the per-interface port timing tables were taken from the layout of
 run r08; the pins have not moved since, and the port figures differ by the
 changes of the clock tree noted in the run records.
@@ -220,22 +221,22 @@ Clock insertion delay per mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The insertion delay per mode, from the run record Insertion delay per mode
-(run r24), in ns:
+(run r31), in ns:
 
 ======  ======  =========================  =========================
 Mode    Corner  Registers min/mean/max     SRAMs min/mean/max
 ======  ======  =========================  =========================
-func_a  slow    2.349 / 2.645 / 2.853      2.531 / 2.688 / 2.789
-func_a  typ     1.498 / 1.699 / 1.855      1.586 / 1.727 / 1.763
-func_a  fast    1.002 / 1.161 / 1.285      1.054 / 1.178 / 1.229
-func_b  slow    2.378 / 2.674 / 2.882      2.560 / 2.717 / 2.818
-func_b  typ     1.513 / 1.715 / 1.870      1.601 / 1.742 / 1.778
-func_b  fast    1.009 / 1.168 / 1.292      1.062 / 1.186 / 1.237
+func_a  slow    2.274 / 2.476 / 2.659      2.387 / 2.520 / 2.622
+func_a  typ     1.467 / 1.586 / 1.714      1.502 / 1.617 / 1.713
+func_a  fast    1.004 / 1.080 / 1.182      1.000 / 1.100 / 1.191
+func_b  slow    2.239 / 2.441 / 2.624      2.352 / 2.485 / 2.587
+func_b  typ     1.447 / 1.566 / 1.694      1.482 / 1.597 / 1.693
+func_b  fast    0.992 / 1.067 / 1.170      0.988 / 1.088 / 1.179
 ======  ======  =========================  =========================
 
-Modes A and B differ by at most 0.029 ns at any core clock pin, and the skew
-over the core clock's pins is 0.504 ns at the slow corner. A top that balances
-its tree against the block should take the mean (2.65 ns at the slow corner)
+Modes A and B differ by at most 0.035 ns at any core clock pin, and the skew
+over the core clock's pins is 0.385 ns at the slow corner. A top that balances
+its tree against the block should take the mean (2.48 ns at the slow corner)
 for the port registers. The pad clocks clk_a and clk_b drive the test mux at
 the block's root directly, with no buffer at the pin, so their pin load is a
 mux2_2 input and its wire.
@@ -327,7 +328,7 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the routed layout, and ``make
-check-views`` holds the LEF and the Liberty views to it. The LEF, Liberty and
+check-views`` holds the LEF, the Liberty and the SDC views to it. The LEF, Liberty and
 SDC views are small text views that a top can take, so the repository keeps
 copies in ``views/``, each with a first line that names its generator. ``make
 views-commit`` refreshes them from a build. The GDS, the netlist and the SPEF
@@ -375,7 +376,7 @@ each view in OpenSTA with the sign-off installation hidden and holds every
 input and output delay, as the arrival or required time that it implies at the
 port, to sign-off's reading of the mode's constraints on the same layout within
 5 ps at each corner, which covers the reference register's gap to each
-corner's mean (at most 2.5 ps on the current layout, given in the view) and
+corner's mean (at most 2.2 ps on the current layout, given in the view) and
 that of sign-off's own choice (under 0.2 ps).
 
 Each timing model is written in a session with one corner loaded, because the
@@ -435,23 +436,25 @@ the stricter side for hold inside the block. Written that way, every view
 passes ``make check-views``, on the layout of r18 in the release runs r20
 (commit 021b8fe) and r23 (commit c014f05), and on the layout of r24 (commit
 3e3b1a2) in r24, in the release run r25 (commit cf909c2) and in r26 (commit
-e5dc8b3) with these figures:
+e5dc8b3). On the layout of commit e8c9794, built from the RTL with the ring
+handshakes' reset change, they pass in r31 and r32 with these figures:
 
 =====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result
 =====================  ================  ==================  ======
-func_a slow            1188              +7.2 ps             PASS
-func_a typ             1188              -3.1 ps             PASS
-func_a fast            1188              +1.9 ps             PASS
-func_b slow            1188              +6.9 ps             PASS
-func_b typ             1188              -3.2 ps             PASS
-func_b fast            1188              +1.8 ps             PASS
+func_a slow            1188              +7.1 ps             PASS
+func_a typ             1188              -2.1 ps             PASS
+func_a fast            1188              +1.7 ps             PASS
+func_b slow            1188              +6.8 ps             PASS
+func_b typ             1188              -2.4 ps             PASS
+func_b fast            1188              +1.5 ps             PASS
 =====================  ================  ==================  ======
 
-The hold requirement of ``ring_in_start`` lies within 0.6 ps of flat timing
-(0.4049 against 0.4055 ns, rise, func_a slow), and the largest difference is
-a late clock-to-output figure of ``tc_phase[0]`` (4.8575 against 4.8503 ns).
-On the layout of r18 the largest was +6.8 ps, on the same figure. The LEF
+The hold requirement of ``ring_in_start`` lies within 0.2 ps of flat timing
+(0.4668 against 0.4666 ns, rise, func_a slow), and the largest difference is
+a late clock-to-output figure of ``ext_data[74]`` (3.6700 against 3.6629 ns).
+On the layout of r24 the largest was +7.2 ps, on ``tc_phase[0]``, and on that
+of r18 +6.8 ps, on the same figure. The LEF
 passes with 307 pins, 3010.56 x 2007.18 um and obstructions on Metal1 to
 TopMetal1. On the layout of r16 the models, written with the router's
 default, passed too (largest difference +7.9 ps at the slow corner, a hold

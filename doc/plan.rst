@@ -799,26 +799,28 @@ missed that recovery check by 1.1 ns.
 The ECO stage on the routed layout therefore does three things to the clocks
 and the reset before it repairs timing:
 
-* The core reset's chains are replaced by a tree of 181 buffers in three
-  levels, each buffer at the middle of a group of eight loads. The recovery
+* The core reset's chains are replaced by a tree of 183 buffers in three
+  levels on the layout of r31, each buffer at the middle of a group of eight loads. The recovery
   slack grows to about 5.3 ns, so no register needs an early clock for it.
 * The buf_16 that the builder puts at clk_a and clk_b, whose only load is the
   test mux beside the pin, is taken out. Every clock pin of the mode comes
   about 0.1 ns earlier.
 * Along the latest register's clock path, a buffer that drives a long wire is
   sized up where that makes the latest arrival earlier (three on the r16
-  layout, twelve on that of r18, four on that of r24), and every register
+  layout, twelve on that of r18, four on that of r24, seven on that of r31), and every register
   clock pin more than 0.55 ns of mean latency ahead of the latest gets one or
-  two buf_2 of its own (none on the layouts of r18 and r24).
+  two buf_2 of its own (none on the layouts of r18, r24 and r31).
 
 The reset tree's top level hangs on one more buf_16 beside the scan bypass
 mux, whose limit of 300 fF the wires across the die exceed (347 fF on the
 first build of the r18 layout).
 
 The figures per mode and corner, for registers and SRAMs apart, stand in the
-run record Insertion delay per mode. On the layout of r24 the largest
-insertion delay is 2.882 ns (func_b, slow corner) and the skew 0.504 ns, and
-modes A and B agree within 0.029 ns. On the layout of r18, with the buffers
+run record Insertion delay per mode. On the layout of r31, built from the RTL
+with the ring handshakes' reset change, the largest insertion delay is 2.659 ns
+(func_a, slow corner) and the skew 0.385 ns, modes A and B agree within
+0.035 ns, and the margin to the cap is 341 ps. On the layout of r24 the
+figures were 2.882 ns (func_b), 0.504 ns and 0.029 ns. On the layout of r18, with the buffers
 above the leaves still outside the engine regions, the figures were 2.975 ns,
 0.543 ns and 0.021 ns, and on that of r16, whose leaf buffers stood outside
 the regions too, 2.878 ns, 0.563 ns and 0.010 ns. The moved leaves (r18)
@@ -851,8 +853,8 @@ session with one corner loaded and that corner's parasitics, so the 5% derates
 cancel, and a register on a falling edge counts from half a period. Sign-off's
 ``clock_skew_ns`` is the largest spread over every mode (scan_shift too), every
 corner and every clock of the arrival that its own audit records at each clock
-pin. On the layout of r24 both read 0.504 ns at the slow corner (0.543 ns on
-that of r18, 0.563 ns on that of r16 and 0.784 ns on that of r13), because the flow extracts the layout as sign-off does and the
+pin. On the layout of r31 both read 0.385 ns at the slow corner (0.504 ns on
+that of r24, 0.543 ns on that of r18, 0.563 ns on that of r16 and 0.784 ns on that of r13), because the flow extracts the layout as sign-off does and the
 widest spread lies on clk_core in func_a and func_b.
 
 Port budgets
@@ -897,7 +899,9 @@ Every register is a scan register. Eight chains run through ``scan_in[7:0]``
 and ``scan_out[7:0]``, stitched by location after the first global placement,
 1,033 registers each. A chain stays within one clock tree, or crosses with
 a lockup latch (sg13g2_dllrq_1), and no chain ends on a synchronizer's first
-stage. ``scan_en`` gets a buffer tree. Clock gates take ``scan_en`` on their
+stage or leaves it for anything but its second. A register whose only load is
+the next register's D pin, directly or through one gate (the clear gate of a
+synchronizer stage), is stitched just ahead of it. ``scan_en`` gets a buffer tree. Clock gates take ``scan_en`` on their
 test enable.
 
 Scan capture (scan_mode 1, scan_en 0) clocks the ring tree and the core tree

@@ -132,7 +132,7 @@ edge in the netlist runs, and 1 ns and 2 ns in the RTL run.
 
 ``make switchover`` is a step of CI and takes about 2 s. ``make switchover-gate``
 takes the routed layout in ``FLOW`` as it stands, builds none of it and takes
-about 3.5 min per corner (6 min 41 s for both).
+about 5 min per corner (about 10 min for both in r31).
 
 Results
 -------
@@ -146,20 +146,20 @@ Results
      - Gate, fast
    * - Switch to B, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6059 / 4.4031
-     - 4.5460 / 4.4630
+     - 4.6064 / 4.4026
+     - 4.5461 / 4.4629
    * - Switch to A, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6059 / 4.4031
-     - 4.5460 / 4.4630
+     - 4.6064 / 4.4026
+     - 4.5461 / 4.4629
    * - Steady clk_a at the mux output, high / low (ns)
      - 4.5045 / 4.5045
-     - 4.6059 / 4.4031
-     - 4.5460 / 4.4630
+     - 4.6064 / 4.4026
+     - 4.5461 / 4.4629
    * - Longest low phase, switch to B / to A (ns)
      - 22.9 / 1060.8
-     - 27.5 / 1070.2
-     - 17.1 / 1080.7
+     - 27.4 / 1070.3
+     - 17.1 / 1080.8
    * - Phases under 4.5045 ns
      - 0
      - 16,040
@@ -181,12 +181,12 @@ Results
      - FAIL
      - FAIL
 
-The figures come from seed 1 in the whole sign-off run r24 on the layout of
-commit 3e3b1a2, and the release run r25 (commit cf909c2, the same layout)
-and the recorded run r26 (commit e5dc8b3, the same layout) gave the same
-figures. On the layout of r18 (commit 68d71e7) the low phase was
-4.4035 ns (slow) and 4.4630 ns (fast), and on that of r16 (commit 2705ea2)
-4.4040 ns and 4.4632 ns. On the layout of r13 (commit ac01785), whose pad clocks still
+The figures come from seed 1 on the layout of commit e8c9794, built in run r31
+and again from a clean checkout in the whole sign-off run r32. On the layout of
+r24 (commit 3e3b1a2), before the change of the ring handshakes' resets, the low
+phase was 4.4031 ns (slow) and 4.4630 ns (fast), on that of r18 (commit
+68d71e7) 4.4035 ns and 4.4630 ns, and on that of r16 (commit 2705ea2) 4.4040
+ns and 4.4632 ns. On the layout of r13 (commit ac01785), whose pad clocks still
 had a buf_16 at the pin, the low phase was 4.3955 ns (slow) and 4.4602 ns
 (fast).
 
@@ -252,7 +252,7 @@ At the slow corner the SDF gives these delays along the A side:
 
 These delays are those of the layout of r08, where the low phase was
 4.5045 - 0.1115 = 4.3930 ns at the slow corner and 4.4596 ns at the fast one.
-On the layout of r13 it was 4.3955 ns and 4.4602 ns, on that of r16, without the buf_16 at the pad, 4.4040 ns and 4.4632 ns, on that of r18 4.4035 ns and 4.4630 ns, and on that of r24 it is 4.4031 ns and 4.4630 ns. The mux2_2 and the or2_2 cause most of it.
+On the layout of r13 it was 4.3955 ns and 4.4602 ns, on that of r16, without the buf_16 at the pad, 4.4040 ns and 4.4632 ns, on that of r18 4.4035 ns and 4.4630 ns, on that of r24 4.4031 ns and 4.4630 ns, and on that of r31 it is 4.4026 ns and 4.4629 ns. The mux2_2 and the or2_2 cause most of it.
 The clk_b side behaves the same way (5.1104 ns low and 5.3066 ns high at the
 slow corner).
 
@@ -287,6 +287,14 @@ mux2_1 and nor2_2 with inv_1 now fits under the cap (2.965 ns) and leaves
 0.015 ns of distortion at the slow corner, a low phase of about 4.489 ns. The
 choices within 5 ps of no distortion still add about 0.16 ns at the root and
 take the largest insertion delay to 3.01 to 3.05 ns.
+
+On the layout of r31, whose tree leaves 341 ps to the cap, the built path
+reads +0.1017 ns (slow) and +0.0414 ns (fast). The closest choice, mux2_1 with
+inv_16 gated clocks into nand2_2, now fits under the cap (2.817 ns) and leaves
++5.0 ps of distortion at the slow corner and -0.4 ps at the fast one, so the
+low phase still misses by about 5 ps at the slow corner and the high phase by
+0.4 ps at the fast one. A buf_4 at the pad with inv_8 into nand2_2 leaves
++6.3 ps and +1.0 ps at 2.818 ns.
 
 The plan judges the pulse figure in a zero-delay simulation and leaves
 duty-cycle distortion to the pulse-width check of static timing, with an

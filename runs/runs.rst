@@ -7,7 +7,8 @@ One row per run that decided something. Slack is in ns at the slow corner
 placement parasitics, and hold is before any repair. Area is the standard-cell
 area of the synthesized netlist (non-scan registers) in um2. A commit with a
 plus sign is the working tree of that commit with changes that the next commit
-holds, and "partial" is a sign-off run with ``--only``.
+holds, "partial" is a sign-off run with ``--only``, and "stopped" is a whole
+sign-off stopped before its end.
 
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
 Run   Commit      Stage        WNS             TNS       Hold     Overflow  DRC    Area         Record
@@ -40,4 +41,8 @@ r25   cf909c2     release      +0.554          0.0       +0.101   0         0   
 r26   e5dc8b3     sign-off     +0.554          0.0       +0.101   0         0      876,657      `r26 <r26-record.rst>`_
 r27   d3fab4b+    function     n/a             n/a       n/a      n/a       n/a    n/a          `r27 <r27-close-window.rst>`_
 r28   7bf1ea5     sign-off     +0.554          0.0       +0.101   0         0      876,657      `r28 <r28-record.rst>`_
+r29   f75a25e+    partial      +0.514          0.0       +0.174   0         n/a    876,997      `r29 <r29-reset-crossings.rst>`_
+r30   a80cb7a     stopped      +0.514          0.0       +0.174   0         n/a    876,997      `r30 <r29-reset-crossings.rst>`_
+r31   e8c9794     partial      +0.574          0.0       +0.105   0         n/a    876,997      `r31 <r29-reset-crossings.rst>`_
+r32   e8c9794     sign-off     +0.574          0.0       +0.105   0         0      876,997      `r32 <r29-reset-crossings.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
