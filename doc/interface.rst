@@ -606,10 +606,9 @@ Resets
 Each reset asserts at once in its own domain and releases through
 synchronizers. The ring node answers a message whose byte 0 passes on the
 third clk_ring edge after ``rst_ring_n`` rises, or later. A message that starts
-earlier is not answered. clk_core
-starts once the A-side enable has passed its two falling-edge stages after
-``rst_core_n`` rises. No port accepts or offers a transfer while the logic
-behind it is in reset.
+earlier is not answered. clk_core starts once the A-side enable has passed its
+two falling-edge stages after ``rst_core_n`` rises. No port accepts or offers a
+transfer while the logic behind it is in reset.
 
 Each end of the ring handshakes sees the other side's reset through a
 two-stage synchronizer in its own clock, so that reset acts there on clock
@@ -617,8 +616,8 @@ edges only:
 
 * The ring node sees the core in reset from the third or fourth clk_ring edge
   after ``rst_core_n`` falls until the third or fourth after it rises. A write
-  whose byte 3 passes before then is answered 0x01 and is then discarded with
-  the queue. From then on writes get retry, and STATUS and APPLIED read as
+  whose byte 3 passes before then is answered 0x01 (0x02 if the queue is full)
+  and is then discarded with the queue. From then on writes get retry, and STATUS and APPLIED read as
   described under Register map.
 * The core end sees a ring reset from the third or fourth clk_core edge after
   ``rst_ring_n`` falls. A write in the crossing is applied whole by then or not
