@@ -45,4 +45,5 @@ r29   f75a25e+    partial      +0.514          0.0       +0.174   0         n/a 
 r30   a80cb7a     stopped      +0.514          0.0       +0.174   0         n/a    876,997      `r30 <r29-reset-crossings.rst>`_
 r31   e8c9794     partial      +0.574          0.0       +0.105   0         n/a    876,997      `r31 <r29-reset-crossings.rst>`_
 r32   e8c9794     sign-off     +0.574          0.0       +0.105   0         0      876,997      `r32 <r29-reset-crossings.rst>`_
+r33   f61abe5     release      +0.574          0.0       +0.105   0         0      876,997      `r33 <r33-release.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
