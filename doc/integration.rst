@@ -244,9 +244,10 @@ mux2_2 input and its wire.
 Resets
 ------
 
-``rst_core_n`` and ``rst_ring_n`` are active low. Each asserts at once and is
-released through two-stage synchronizers in every domain that it clears. The
-chip may drive them from any clock or none.
+``rst_core_n`` and ``rst_ring_n`` are active low. Each asserts at once in its
+own domain and is released through two-stage synchronizers. The other end of
+the ring handshakes sees it later, on its own clock edges (interface
+specification, Resets). The chip may drive them from any clock or none.
 
 * Each reset must be held low for at least 160 ns, alone or together with the
   other. That is four clk_ring periods, the slowest clock that a reset must
