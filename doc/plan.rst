@@ -395,12 +395,27 @@ synchronizer in its own clock and is cleared by it on clock edges:
   stages longer than that copy, so a toggle left by a ring reset is always
   cleared before it can emerge.
 
+The node's synchronizers are only as long as its copy of ``rst_core_n``,
+because the status snapshot must stay within the age that the interface
+specification gives. What keeps the node's end in order is the reset of the
+core end's two toggles (write acknowledge and status request). They take
+``rst_core_n`` only as the node sees it: the clk_ring copy, taken into
+clk_core by a reset synchronizer that asserts at once and releases on
+clk_core edges. clk_core has stopped by the time the copy asserts. A core
+reset therefore moves the toggles just after the clk_ring edge at which the
+node's copy asserts, and the node clears its queue, its end of both
+handshakes and their synchronizers at its next edge, before any stage can
+take the change, whichever order the synchronizers resolve in. The rest of
+the core end is reset at once, and the toggles are released only after
+clk_core runs again, before the node can send a request.
+
 No register or output takes as data a register or reset net that the other
 domain's reset clears asynchronously, outside a synchronizer's first stage, so
 a reset of one side landing anywhere in the other side's clock cycle cannot
 leave a core register, APPLIED or a ring response half-written. The crossing
 address and data registers and the status snapshot carry no reset. The two
-copies are ordinary registers in scan_mode.
+copies are ordinary registers in scan_mode, and there the toggles of the core
+end take the ``rst_core_n`` port like every other reset.
 
 Each reset's minimum length is set by clk_ring, the slowest clock that it must
 clear, and is given with what each reset does in the interface specification,
@@ -434,6 +449,10 @@ Crossings
    * - rst_core_n, rst_ring_n
      - the other end of the ring handshakes
      - Two-stage synchronizers, taken as a clear on clock edges
+   * - clk_ring copy of rst_core_n
+     - the core end's two toggles
+     - Reset synchronizer in clk_core, asserted at once while clk_core is
+       stopped
 
 A core write takes two clk_core and two clk_ring cycles, and longer while
 clk_core is switching or stopped. The ring cannot be held back, so the node

@@ -52,6 +52,7 @@ module cuprite_siso #(
     wire rst_ring_core_n;
     wire rst_ring_sync_n;
     wire rst_core_ring_n;
+    wire rst_core_echo_n;
     wire en_a_core;
     wire en_b_core;
     wire sel;
@@ -71,6 +72,7 @@ module cuprite_siso #(
         .rst_ring_core_n (rst_ring_core_n),
         .rst_ring_sync_n (rst_ring_sync_n),
         .rst_core_ring_n (rst_core_ring_n),
+        .rst_core_echo_n (rst_core_echo_n),
         .en_a_core       (en_a_core),
         .en_b_core       (en_b_core)
     );
@@ -110,6 +112,7 @@ module cuprite_siso #(
         .clk            (clk_core),
         .rst_n          (rst_core_sync_n),
         .ring_rst_n     (rst_ring_core_n),
+        .echo_rst_n     (rst_core_echo_n),
         .write_request  (write_request),
         .write_addr     (write_addr),
         .write_data     (write_data),

@@ -14,6 +14,7 @@ module siso_clocks (
     output wire rst_ring_core_n,
     output wire rst_ring_sync_n,
     output wire rst_core_ring_n,
+    output wire rst_core_echo_n,
     output wire en_a_core,
     output wire en_b_core
 );
@@ -22,6 +23,7 @@ module siso_clocks (
     wire clk_b_t;
     wire rst_core_a_n;
     wire rst_core_b_n;
+    wire rst_core_seen_n;
     wire en_a;
     wire en_b;
     wire gclk_a;
@@ -97,6 +99,20 @@ module siso_clocks (
         .rst_n (1'b1),
         .d     (rst_core_n),
         .q     (rst_core_ring_n)
+    );
+
+    // The core end's two toggles are reset by the core reset as the ring node sees it: the clk_ring
+    // copy, asserted at once in clk_core (whose clock has stopped by then) and released on clk_core
+    // edges. A core reset therefore moves those toggles only just after the clk_ring edge at which the
+    // node's copy asserts, and the node clears its end of both handshakes at its next edge, before its
+    // synchronizers can sample the change. In scan_mode the port drives it, as every other reset.
+    assign rst_core_seen_n = scan_mode ? rst_core_n : rst_core_ring_n;
+
+    siso_reset_sync u_rst_core_echo (
+        .clk        (clk_core),
+        .rst_n      (rst_core_seen_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (rst_core_echo_n)
     );
 
     // GLITCH-FREE MUX

@@ -3,6 +3,7 @@ module siso_ring_core (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        ring_rst_n,
+    input  wire        echo_rst_n,
     input  wire        write_request,
     input  wire [6:0]  write_addr,
     input  wire [15:0] write_data,
@@ -54,18 +55,26 @@ module siso_ring_core (
 
     assign take = request_seen ^ write_ack;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The two toggles that the ring node synchronizes take the core reset only as the node sees it
+    // (echo_rst_n), so the node has always cleared its end before a change that a core reset made can
+    // reach a synchronizer stage there.
+    always @(posedge clk or negedge echo_rst_n) begin
+        if (!echo_rst_n) begin
             write_ack <= 1'b0;
-            wr_valid  <= 1'b0;
         end else if (ring_clear) begin
             write_ack <= 1'b0;
-            wr_valid  <= 1'b0;
+        end else if (take) begin
+            write_ack <= ~write_ack;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_valid <= 1'b0;
+        end else if (ring_clear) begin
+            wr_valid <= 1'b0;
         end else begin
             wr_valid <= take;
-            if (take) begin
-                write_ack <= ~write_ack;
-            end
         end
     end
 
@@ -83,8 +92,8 @@ module siso_ring_core (
 
     assign send = status_request == ack_seen;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge echo_rst_n) begin
+        if (!echo_rst_n) begin
             status_request <= 1'b0;
         end else if (ring_clear) begin
             status_request <= 1'b0;

@@ -74,6 +74,12 @@ to = ["u_clocks.u_rst_ring_ring.stage"]
 reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer in the ring domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clocks.u_rst_core_ring.stage[1]"]
+to = ["u_clocks.u_rst_core_echo.stage"]
+reason = "the core end's two handshake toggles take the core reset as the ring node sees it, asserted at once while clk_core is stopped and released through a two-stage synchronizer in clk_core"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.write_request", "u_ring.status_ack", "u_ring_core.write_ack", "u_ring_core.status_request"]
 gated_by = ["u_clocks.u_rst_core_ring.stage[1]", "u_clocks.u_rst_ring_core.stage[1]"]

@@ -16,6 +16,7 @@ module rdc_tb;
   // REGISTERS AND RESPONSES
   localparam logic [6:0] REG_STATUS = 7'h01;
   localparam logic [6:0] REG_APPLIED = 7'h02;
+  localparam logic [6:0] REG_QUEUE = 7'h03;
   localparam logic [6:0] REG_TABLE = 7'h10;
   localparam logic [6:0] REG_GAINS = 7'h20;
   localparam logic [6:0] REG_ITERATIONS = 7'h21;
@@ -43,6 +44,7 @@ module rdc_tb;
   wire rst_ring_core_n;
   wire rst_ring_sync_n;
   wire rst_core_ring_n;
+  wire rst_core_echo_n;
   wire en_a_core;
   wire en_b_core;
   wire sel;
@@ -81,6 +83,7 @@ module rdc_tb;
     .rst_ring_core_n (rst_ring_core_n),
     .rst_ring_sync_n (rst_ring_sync_n),
     .rst_core_ring_n (rst_core_ring_n),
+    .rst_core_echo_n (rst_core_echo_n),
     .en_a_core       (en_a_core),
     .en_b_core       (en_b_core)
   );
@@ -106,6 +109,7 @@ module rdc_tb;
     .clk            (clk_core),
     .rst_n          (rst_core_sync_n),
     .ring_rst_n     (rst_ring_core_n),
+    .echo_rst_n     (rst_core_echo_n),
     .write_request  (write_request),
     .write_addr     (write_addr),
     .write_data     (write_data),
@@ -244,6 +248,151 @@ module rdc_tb;
     if (errors <= 20) $display("ERROR at %.3f ns: %s", $realtime, text);
   endtask
 
+  // RESOLUTION ORDER
+  // A first stage that loads a changed input can go metastable and settle back, so the change enters one
+  // edge later. At each such edge the old value is kept with probability 1/2, never twice in a row for one
+  // change, and a reset synchronizer's first stage is treated the same way at its release. Ring side:
+  // 0 ack, 1 status, 2 core reset copy, 3 ring reset release. Core side: 4 request, 5 ack, 6 ring reset
+  // copy, 7 core reset release.
+  logic [7:0] first_before = 8'h00;
+  logic [7:0] first_taking = 8'h00;
+  logic [7:0] first_held = 8'h00;
+  int late_entries = 0;
+
+  function automatic logic loads_change(input logic enabled, input logic d, input logic first);
+    return enabled === 1'b1 && (d ^ first) === 1'b1;
+  endfunction
+
+  task automatic sample_ring_first();
+    first_before[0] = u_ring.u_ack_sync.stage[0];
+    first_before[1] = u_ring.u_status_sync.stage[0];
+    first_before[2] = u_clocks.u_rst_core_ring.stage[0];
+    first_before[3] = u_clocks.u_rst_ring_ring.stage[0];
+    first_taking[0] = loads_change(rst_ring_sync_n & u_ring.core_rst_n, write_ack, first_before[0]);
+    first_taking[1] = loads_change(rst_ring_sync_n & u_ring.core_rst_n, status_request, first_before[1]);
+    first_taking[2] = loads_change(1'b1, rst_core_n, first_before[2]);
+    first_taking[3] = loads_change(rst_ring_n, 1'b1, first_before[3]);
+  endtask
+
+  task automatic sample_core_first();
+    first_before[4] = u_ring_core.u_request_sync.stage[0];
+    first_before[5] = u_ring_core.u_ack_sync.stage[0];
+    first_before[6] = u_clocks.u_rst_ring_core.stage[0];
+    first_before[7] = u_clocks.u_rst_core_core.stage[0];
+    first_taking[4] = loads_change(rst_core_sync_n & rst_ring_core_n, write_request, first_before[4]);
+    first_taking[5] = loads_change(rst_core_sync_n & rst_ring_core_n, status_ack, first_before[5]);
+    first_taking[6] = loads_change(rst_core_sync_n, rst_ring_n, first_before[6]);
+    first_taking[7] = loads_change(rst_core_n, 1'b1, first_before[7]);
+  endtask
+
+  function automatic bit keep_old(input int index);
+    bit keep;
+    keep = first_taking[index] && !first_held[index] && random_below(2) == 1;
+    first_held[index] = keep;
+    if (keep) late_entries++;
+    return keep;
+  endfunction
+
+  task automatic resolve_ring_first();
+    if (keep_old(0)) u_ring.u_ack_sync.stage[0] = first_before[0];
+    if (keep_old(1)) u_ring.u_status_sync.stage[0] = first_before[1];
+    if (keep_old(2)) u_clocks.u_rst_core_ring.stage[0] = first_before[2];
+    if (keep_old(3)) u_clocks.u_rst_ring_ring.stage[0] = first_before[3];
+  endtask
+
+  task automatic resolve_core_first();
+    if (keep_old(4)) u_ring_core.u_request_sync.stage[0] = first_before[4];
+    if (keep_old(5)) u_ring_core.u_ack_sync.stage[0] = first_before[5];
+    if (keep_old(6)) u_clocks.u_rst_ring_core.stage[0] = first_before[6];
+    if (keep_old(7)) u_clocks.u_rst_core_core.stage[0] = first_before[7];
+  endtask
+
+  // TOGGLES MOVED BY A RESET
+  // A reset of one side may move that side's toggle at any time. The other end must not take the move
+  // into its handshake state before its own synchronized copy of that reset has cleared that end, and a
+  // synchronizer output that holds the move at an edge before or at the clearing edge is such a take.
+  // The move is followed stage by stage from the edge at which it enters the first stage, because a
+  // toggle in flight ahead of it may hold the same value. Handshakes: 0 write_ack and 1 status_request
+  // into the node, 2 write_request and 3 status_ack into the core end.
+  bit rule_pending [4] = '{default: 1'b0};
+  bit rule_entered [4] = '{default: 1'b0};
+  logic rule_value [4];
+  realtime rule_time [4];
+  int rule_edges [4];
+  int rule_stage [4];
+  int sync_stages [4];
+  int reset_toggles = 0;
+  int early_takes = 0;
+  realtime ring_rule_edge = -1.0;
+  realtime core_rule_edge = -1.0;
+
+  initial begin
+    sync_stages[0] = $bits(u_ring.u_ack_sync.stage);
+    sync_stages[1] = $bits(u_ring.u_status_sync.stage);
+    sync_stages[2] = $bits(u_ring_core.u_request_sync.stage);
+    sync_stages[3] = $bits(u_ring_core.u_ack_sync.stage);
+  end
+
+  function automatic string handshake_name(input int index);
+    case (index)
+      0: return "write_ack into the ring node";
+      1: return "status_request into the ring node";
+      2: return "write_request into the core end";
+      default: return "status_ack into the core end";
+    endcase
+  endfunction
+
+  task automatic toggle_moved(input int index, input logic value, input logic other_reset, input logic receiver_running);
+    if (other_reset !== 1'b1 || receiver_running !== 1'b1 || $isunknown(value)) return;
+    reset_toggles++;
+    rule_pending[index] = 1'b1;
+    rule_entered[index] = 1'b0;
+    rule_value[index] = value;
+    rule_time[index] = $realtime;
+    rule_edges[index] = 0;
+  endtask
+
+  always @(write_ack) toggle_moved(0, write_ack, rst_core_n === 1'b0 || rst_core_sync_n === 1'b0, rst_ring_sync_n);
+  always @(status_request) toggle_moved(1, status_request, rst_core_n === 1'b0 || rst_core_sync_n === 1'b0, rst_ring_sync_n);
+  always @(write_request) toggle_moved(2, write_request, rst_ring_n === 1'b0 || rst_ring_sync_n === 1'b0, rst_core_sync_n);
+  always @(status_ack) toggle_moved(3, status_ack, rst_ring_n === 1'b0 || rst_ring_sync_n === 1'b0, rst_core_sync_n);
+
+  always @(negedge rst_ring_sync_n) begin
+    rule_pending[0] = 1'b0;
+    rule_pending[1] = 1'b0;
+  end
+
+  always @(negedge rst_core_sync_n) begin
+    rule_pending[2] = 1'b0;
+    rule_pending[3] = 1'b0;
+  end
+
+  // Before the edge: cleared says that this edge clears the end.
+  task automatic rule_edge(input int index, input logic cleared);
+    if (rule_pending[index] && rule_time[index] < $realtime) begin
+      rule_edges[index]++;
+      if (rule_entered[index] && rule_stage[index] >= sync_stages[index] - 1) begin
+        early_takes++;
+        error($sformatf("%s moved by the other side's reset is taken on edge %0d after the move, before this end was cleared",
+                        handshake_name(index), rule_edges[index]));
+        rule_pending[index] = 1'b0;
+      end
+    end
+    if (cleared) rule_pending[index] = 1'b0;
+  endtask
+
+  // After the edge and the resolution draw: the move has entered when the first stage has just taken it,
+  // and moves on one stage at every edge after that.
+  task automatic rule_enter(input int index, input logic first_before_edge, input logic first_now, input realtime edge_at);
+    if (!rule_pending[index] || rule_time[index] >= edge_at) return;
+    if (rule_entered[index]) begin
+      rule_stage[index]++;
+    end else if (first_now !== first_before_edge && first_now === rule_value[index]) begin
+      rule_entered[index] = 1'b1;
+      rule_stage[index] = 0;
+    end
+  endtask
+
   // CORE CROSSING
   realtime core_edge_time = -1.0;
   bit core_moved = 1'b0;
@@ -271,7 +420,14 @@ module rdc_tb;
     logic commit_diff;
     logic mode_diff;
     logic ports_diff;
+    core_rule_edge = $realtime;
+    sample_core_first();
+    rule_edge(2, u_ring_core.ring_clear !== 1'b0 || rst_core_sync_n !== 1'b1);
+    rule_edge(3, u_ring_core.ring_clear !== 1'b0 || rst_core_sync_n !== 1'b1);
     #(INJECT);
+    resolve_core_first();
+    rule_enter(2, first_before[4], u_ring_core.u_request_sync.stage[0], core_rule_edge);
+    rule_enter(3, first_before[5], u_ring_core.u_ack_sync.stage[0], core_rule_edge);
     if (core_moved) begin
       core_crossings++;
       table_diff = u_regs.table_q ^ u_regs_held.table_q;
@@ -327,7 +483,14 @@ module rdc_tb;
     logic [7:0] out_diff;
     logic [7:0] high_diff;
     logic [1:0] response_diff;
+    ring_rule_edge = $realtime;
+    sample_ring_first();
+    rule_edge(0, u_ring.core_clear !== 1'b0 || rst_ring_sync_n !== 1'b1);
+    rule_edge(1, u_ring.core_clear !== 1'b0 || rst_ring_sync_n !== 1'b1);
     #(INJECT);
+    resolve_ring_first();
+    rule_enter(0, first_before[0], u_ring.u_ack_sync.stage[0], ring_rule_edge);
+    rule_enter(1, first_before[1], u_ring.u_status_sync.stage[0], ring_rule_edge);
     if (ring_moved) begin
       ring_crossings++;
       out_diff = u_ring.ring_out ^ u_ring_held.ring_out;
@@ -690,6 +853,72 @@ module rdc_tb;
       error($sformatf("after a core reset APPLIED is %h and the table %h", u_regs.applied_count, u_regs.table_q));
   endtask
 
+  // QUEUE READS ACROSS A CORE RESET
+  // After an odd or an even number of applied writes, QUEUE reads go out back to back and rst_core_n
+  // falls at offset after the first clk_ring edge of the train. Nothing is queued or in the crossing, so
+  // every read, before, in and after the reset, must give 0x0000 with 0x01.
+  int queue_trials = 0;
+  int queue_reads = 0;
+  int queue_misses = 0;
+  int queue_edge [6] = '{default: 0};   // reads by the clk_ring edge of the reset that sends byte 1
+  int ring_edges_since_core_fall = 0;
+
+  always @(negedge rst_core_n) ring_edges_since_core_fall = 0;
+  always @(posedge clk_ring_t) ring_edges_since_core_fall++;
+
+  task automatic queue_reset_trial(input bit odd, input real offset);
+    logic [7:0] reply [4];
+    int writes;
+    int least;
+    int edge_index;
+    bit fell;
+
+    settle();
+    writes = 0;
+    least = (odd ? 1 : 2) + 2 * random_below(2);
+    while (writes < least || write_ack !== odd) begin
+      setup_write(REG_TABLE + 7'(random_below(16)), 16'(random_below(65536)));
+      writes++;
+    end
+    settle();
+    queue_trials++;
+
+    fell = 1'b0;
+    @(posedge clk_ring_t);
+    fork
+      begin
+        #(offset);
+        rst_core_n = 1'b0;
+        fell = 1'b1;
+        #(RESET_LENGTH);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    #(RING_DRIVE);
+    for (int read = 0; read < 14; read++) begin
+      for (int index = 0; index < 4; index++) begin
+        ring_in = index == 0 ? {1'b0, REG_QUEUE} : 8'h00;
+        ring_in_start = index == 0;
+        @(posedge clk_ring_t);
+        #(RING_SAMPLE);
+        reply[index] = ring_out;
+        if (index == 1) edge_index = fell ? ring_edges_since_core_fall : 0;
+        #(RING_DRIVE - RING_SAMPLE);
+      end
+      queue_reads++;
+      if (edge_index >= 1 && edge_index <= 5) queue_edge[edge_index]++;
+      if ({reply[2], reply[1]} !== 16'h0000 || reply[3] !== RESP_DONE) begin
+        queue_misses++;
+        error($sformatf("QUEUE read with byte 1 on clk_ring edge %0d of a core reset after %0d writes (%s) gave %h with %h",
+                        edge_index, writes, odd ? "odd" : "even", {reply[2], reply[1]}, reply[3]));
+      end
+    end
+    ring_in = 8'h00;
+    ring_in_start = 1'b0;
+    ring_idle(4);
+    settle();
+  endtask
+
   // SEQUENCE
   initial begin
     int offsets;
@@ -724,15 +953,23 @@ module rdc_tb;
         for (int step = 0; step < 2; step++)
           core_reset_trial(kind, cycle, EDGE_GUARD + random_below(39990) * 0.001);
 
-    $display("RDC FIGURES seed=%0d ring_trials=%0d landed=%0d dropped=%0d core_trials=%0d write_done=%0d write_retry=%0d read_snapshot=%0d read_reset=%0d core_crossings=%0d core_bits=%0d ring_crossings=%0d ring_bits=%0d strobes=%0d late_strobes=%0d errors=%0d",
+    // QUEUE reads across a core reset, after odd and even write counts
+    for (int step = 0; step < offsets; step++)
+      for (int odd = 1; odd >= 0; odd--)
+        queue_reset_trial(odd[0], 2 * CLK_RING_PERIOD + EDGE_GUARD +
+                                  (4 * CLK_RING_PERIOD - 2 * EDGE_GUARD) * (step + random_below(1000) * 0.001) / offsets);
+
+    $display("RDC FIGURES seed=%0d ring_trials=%0d landed=%0d dropped=%0d core_trials=%0d write_done=%0d write_retry=%0d read_snapshot=%0d read_reset=%0d core_crossings=%0d core_bits=%0d ring_crossings=%0d ring_bits=%0d strobes=%0d late_strobes=%0d queue_trials=%0d queue_reads=%0d queue_misses=%0d queue_edge1=%0d queue_edge2=%0d queue_edge3=%0d queue_edge4=%0d queue_edge5=%0d late_entries=%0d reset_toggles=%0d early_takes=%0d errors=%0d",
              seed, ring_trials, landed, dropped, core_trials, write_done, write_retry, read_snapshot, read_reset,
-             core_crossings, core_bits, ring_crossings, ring_bits, strobes, late_strobes, errors);
+             core_crossings, core_bits, ring_crossings, ring_bits, strobes, late_strobes, queue_trials, queue_reads,
+             queue_misses, queue_edge[1], queue_edge[2], queue_edge[3], queue_edge[4], queue_edge[5], late_entries,
+             reset_toggles, early_takes, errors);
     if (errors == 0)
-      $display("RDC PASS: seed %0d, %0d ring resets around a write (%0d landed, %0d dropped), %0d core resets around a response, %0d core and %0d ring crossings inside a cycle",
-               seed, ring_trials, landed, dropped, core_trials, core_crossings, ring_crossings);
+      $display("RDC PASS: seed %0d, %0d ring resets around a write (%0d landed, %0d dropped), %0d core resets around a response, %0d around QUEUE reads, %0d toggles moved by a reset and none taken early, %0d core and %0d ring crossings inside a cycle",
+               seed, ring_trials, landed, dropped, core_trials, queue_trials, reset_toggles, core_crossings, ring_crossings);
     else
-      $display("RDC FAIL: seed %0d, %0d errors, %0d core and %0d ring crossings moved inside a cycle (%0d and %0d register bits made unknown)",
-               seed, errors, core_crossings, ring_crossings, core_bits, ring_bits);
+      $display("RDC FAIL: seed %0d, %0d errors, %0d QUEUE reads not 0, %0d toggles moved by a reset taken early, %0d core and %0d ring crossings moved inside a cycle (%0d and %0d register bits made unknown)",
+               seed, errors, queue_misses, early_takes, core_crossings, ring_crossings, core_bits, ring_bits);
     $finish;
   end
 

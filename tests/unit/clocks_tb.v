@@ -25,6 +25,7 @@ module clocks_tb;
     wire rst_ring_core_n;
     wire rst_ring_sync_n;
     wire rst_core_ring_n;
+    wire rst_core_echo_n;
     wire en_a_core;
     wire en_b_core;
 
@@ -65,6 +66,7 @@ module clocks_tb;
         .rst_ring_core_n (rst_ring_core_n),
         .rst_ring_sync_n (rst_ring_sync_n),
         .rst_core_ring_n (rst_core_ring_n),
+        .rst_core_echo_n (rst_core_echo_n),
         .en_a_core       (en_a_core),
         .en_b_core       (en_b_core)
     );

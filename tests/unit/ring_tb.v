@@ -28,6 +28,7 @@ module ring_tb;
     wire        rst_ring_core_n;
     wire        rst_ring_sync_n;
     wire        rst_core_ring_n;
+    wire        rst_core_echo_n;
     wire        en_a_core;
     wire        en_b_core;
     wire        write_request;
@@ -78,6 +79,13 @@ module ring_tb;
     real        offset;
     real        core_edge;
     reg         core_edge_seen;
+    real        pulse_delay;
+    integer     fall_edges;
+    reg         fall_seen;
+    integer     byte1_edge;
+    integer     queue_reads;
+    integer     edge_reads [0:9];     // reads per parity and byte-1 edge E1 to E5
+    event       core_reset_pulse;
 
     siso_clocks u_clocks (
         .clk_a           (clk_a),
@@ -94,6 +102,7 @@ module ring_tb;
         .rst_ring_core_n (rst_ring_core_n),
         .rst_ring_sync_n (rst_ring_sync_n),
         .rst_core_ring_n (rst_core_ring_n),
+        .rst_core_echo_n (rst_core_echo_n),
         .en_a_core       (en_a_core),
         .en_b_core       (en_b_core)
     );
@@ -119,6 +128,7 @@ module ring_tb;
         .clk            (clk_core),
         .rst_n          (rst_core_sync_n),
         .ring_rst_n     (rst_ring_core_n),
+        .echo_rst_n     (rst_core_echo_n),
         .write_request  (write_request),
         .write_addr     (write_addr),
         .write_data     (write_data),
@@ -302,6 +312,24 @@ module ring_tb;
         end
     end
 
+    // CORE RESET PULSE
+
+    always @(core_reset_pulse) begin
+        #(pulse_delay);
+        rst_core_n = 1'b0;
+        #(RESET_MIN);
+        rst_core_n = 1'b1;
+    end
+
+    always @(negedge rst_core_n) begin
+        fall_edges = 0;
+        fall_seen  = 1'b1;
+    end
+
+    always @(posedge clk_ring_t) begin
+        fall_edges = fall_edges + 1;
+    end
+
     // RING ACCESS TASKS
 
     task ring_byte;
@@ -434,6 +462,32 @@ module ring_tb;
         end
     endtask
 
+    // One QUEUE read, sent right after the previous message. byte1_edge counts the clk_ring edges from
+    // the last fall of rst_core_n to the one that sends byte 1, or is 0 if the reset has not fallen yet.
+    task queue_read;
+        input integer parity;
+        reg [7:0] out0;
+        reg [7:0] out1;
+        reg [7:0] out2;
+        reg [7:0] out3;
+        begin
+            ring_byte(8'h03, 1'b1, out0);
+            ring_byte(8'h00, 1'b0, out1);
+            byte1_edge = fall_seen ? fall_edges : 0;
+            ring_byte(8'h00, 1'b0, out2);
+            ring_byte(8'h00, 1'b0, out3);
+            queue_reads = queue_reads + 1;
+            if (byte1_edge >= 1 && byte1_edge <= 5) begin
+                edge_reads[parity * 5 + byte1_edge - 1] = edge_reads[parity * 5 + byte1_edge - 1] + 1;
+            end
+            if ({out2, out1} !== 16'h0000 || out3 !== 8'h01) begin
+                errors = errors + 1;
+                $display("ERROR: QUEUE read with byte 1 on clk_ring edge %0d of a core reset after %0d writes gave %h/%h, expected 0000/01 at %0.3f ns",
+                         byte1_edge, count, {out2, out1}, out3, $realtime);
+            end
+        end
+    endtask
+
     // SEQUENCE
 
     initial begin
@@ -448,6 +502,8 @@ module ring_tb;
         check_echo    = 1'b1;
         landed        = 0;
         dropped       = 0;
+        fall_edges    = 0;
+        fall_seen     = 1'b0;
         position      = 2'd0;
         seed          = 1;
         ring_in       = 8'h00;
@@ -669,6 +725,51 @@ module ring_tb;
         check_quiet(20);
         expect_write(7'h1a, 16'haaaa, 8'h01);
         settle_status;
+
+        // QUEUE READS ACROSS A CORE RESET
+        // After an odd or an even number of applied writes, QUEUE reads go out back to back and
+        // rst_core_n falls at an offset swept over four clk_ring cycles, so that byte 1 of some read
+        // passes on each edge of the reset. Nothing is queued or in the crossing, so every read, before,
+        // during and after the reset, must give 0 with 0x01.
+        rst_core_n = 1'b0;
+        #(RESET_MIN);
+        rst_core_n = 1'b1;
+        wait (rst_core_ring_n);
+        @(negedge clk_ring_t);
+        settle_status;
+        queue_reads = 0;
+        for (index = 0; index < 10; index = index + 1) begin
+            edge_reads[index] = 0;
+        end
+        for (trial = 0; trial < 96; trial = trial + 1) begin
+            count = (trial % 2 == 0) ? 1 + 2 * ((trial / 2) % 2) : 2 + 2 * ((trial / 2) % 2);
+            for (index = 0; index < count; index = index + 1) begin
+                expect_write(7'h11, 16'hc000 + 16'h0100 * trial + index, 8'h01);
+            end
+            settle_status;
+            fall_seen   = 1'b0;
+            pulse_delay = 3.0 * PERIOD_RING + 4.0 * PERIOD_RING * (trial / 2) / 48.0 + 0.0317 * (trial % 7);
+            -> core_reset_pulse;
+            for (index = 0; index < 16; index = index + 1) begin
+                queue_read(trial % 2);
+            end
+            idle_cycles(2);
+            if (!rst_core_n || !rst_core_ring_n) begin
+                errors = errors + 1;
+                $display("ERROR: core reset still seen after the QUEUE reads at %0.3f ns", $realtime);
+            end
+            settle_status;
+        end
+        for (index = 0; index < 10; index = index + 1) begin
+            if (edge_reads[index] == 0) begin
+                errors = errors + 1;
+                $display("ERROR: no QUEUE read with byte 1 on clk_ring edge %0d of a core reset after %0d writes",
+                         index % 5 + 1, index < 5 ? 1 : 2);
+            end
+        end
+        $display("ring_tb: %0d QUEUE reads across a core reset, byte 1 on edges 1 to 5: odd %0d %0d %0d %0d %0d, even %0d %0d %0d %0d %0d",
+                 queue_reads, edge_reads[0], edge_reads[1], edge_reads[2], edge_reads[3], edge_reads[4],
+                 edge_reads[5], edge_reads[6], edge_reads[7], edge_reads[8], edge_reads[9]);
 
         $display("ring_tb: %0d strobes checked, ring reset around a write: %0d landed, %0d dropped", strobes, landed, dropped);
         if (errors != 0) begin
