@@ -30,7 +30,7 @@ foreach gate [get_cells -filter "ref_name == sg13g2_lgcp_1" u_clocks.*] {
     }
 }
 if {[llength $core_clock_pin] != 1 || ![info exists gate_output(a)] || ![info exists gate_output(b)]} {
-    error "the glitch-free mux in u_clocks is not one or2_2 behind two lgcp_1"
+    error "the glitch-free mux in u_clocks is not one or2 behind two lgcp_1"
 }
 
 # SYNCHRONIZERS

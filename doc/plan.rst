@@ -345,7 +345,7 @@ Glitch-free mux
 ~~~~~~~~~~~~~~~
 
 Each side is gated by a latch-based clock gate (sg13g2_lgcp_1), and the two
-gated clocks are ORed (sg13g2_or2_2) into clk_core. Each side's enable passes
+gated clocks are ORed (sg13g2_or2_1) into clk_core. Each side's enable passes
 two flops on the falling edge of its own clock. The A enable is set from a
 select of A and the B enable being low, and the B enable likewise, so one side
 opens only after the other has closed in its own domain. The select register and
@@ -759,9 +759,9 @@ slew and load.
    * - sg13g2_lgcp_1, CLK to GCLK
      - 0.10, 10
      - 0.193 / 0.170
-   * - sg13g2_or2_2, A to X
+   * - sg13g2_or2_1, A to X
      - 0.09, 20
-     - 0.192 / 0.267
+     - 0.213 / 0.261
    * - sg13g2_buf_16, A to X
      - 0.10, 150
      - 0.175 / 0.178
@@ -775,7 +775,7 @@ slew and load.
      - 0.10, 64
      - 0.168 / 0.172
 
-The root's rising edge takes 0.62 ns, leaving 0.08 ns for its short wires. Two
+The root's rising edge takes 0.64 ns, leaving 0.06 ns for its short wires. Two
 arm stages on sg13g2_buf_16 with their wire take 0.5 ns, the gate 0.4 ns and
 three sg13g2_buf_8 levels 0.6 ns. The clock gate with test enable exists only in
 size 1, so each engine and each bank has several gates placed near the leaves,

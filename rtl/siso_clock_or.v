@@ -5,7 +5,7 @@ module siso_clock_or (
     output wire clk_out
 );
 
-    sg13g2_or2_2 u_cell (
+    sg13g2_or2_1 u_cell (
         .X (clk_out),
         .A (clk0),
         .B (clk1)
