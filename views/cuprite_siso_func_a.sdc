@@ -4,7 +4,7 @@
 set core_clock_pin u_clocks.u_or_core.u_cell/X
 set gate_output(a) u_clocks.u_gate_a.u_cell/GCLK
 set gate_output(b) u_clocks.u_gate_b.u_cell/GCLK
-set synchronizer_inputs [get_pins {{u_clocks.u_enable_a.stage[0]$_DFF_NP0_/D} {u_clocks.u_enable_b.stage[0]$_DFF_NP0_/D} {u_clocks.u_rst_core_a.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_b.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_core.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_ring.stage[0]$_DFF_P_/D} {u_clocks.u_rst_ring_core.stage[0]$_DFF_PP0_/D} {u_clocks.u_rst_ring_ring.stage[0]$_DFF_PN0_/D} {u_clocks.u_status_a.stage[0]$_DFF_PP0_/D} {u_clocks.u_status_b.stage[0]$_DFF_PP0_/D} {u_ring.u_ack_sync.stage[0]$_DFF_PP0_/D} {u_ring.u_status_sync.stage[0]$_DFF_PP0_/D} {u_ring_core.u_ack_sync.stage[0]$_DFF_PP0_/D} {u_ring_core.u_request_sync.stage[0]$_DFF_PP0_/D}}]
+set synchronizer_inputs [get_pins {{u_clocks.u_enable_a.stage[0]$_DFF_NP0_/D} {u_clocks.u_enable_b.stage[0]$_DFF_NP0_/D} {u_clocks.u_rst_core_a.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_b.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_core.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_echo.stage[0]$_DFF_PP0_/D} {u_clocks.u_rst_core_ring.stage[0]$_DFF_P_/D} {u_clocks.u_rst_ring_core.stage[0]$_DFF_PP0_/D} {u_clocks.u_rst_ring_ring.stage[0]$_DFF_PN0_/D} {u_clocks.u_status_a.stage[0]$_DFF_PP0_/D} {u_clocks.u_status_b.stage[0]$_DFF_PP0_/D} {u_ring.u_ack_sync.stage[0]$_DFF_PP0_/D} {u_ring.u_status_sync.stage[0]$_DFF_PP0_/D} {u_ring_core.u_ack_sync.stage[0]$_DFF_PP0_/D} {u_ring_core.u_request_sync.stage[0]$_DFF_PP0_/D}}]
 
 # CLOCKS
 create_clock -name clk_a -period 9.009 [get_ports clk_a]
@@ -31,38 +31,38 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_*]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" {rst_* cnt_* apr_* ext_* ring_* scan_*}]
 set_load 0.020 [all_outputs]
 
-# clk_core budgets count from the clock arrival at g_count[4].u_buffer.capture[48]$_DFF_P_/CLK, the register that stays nearest
-# the mean arrival at clk_core's registers at every corner (within 1.5 ps of 2.476, 1.586, 1.080 ns at slow, typ, fast).
-# clk_ring budgets count from the clock arrival at u_ring.write_addr[3]$_DFFE_PP_/CLK, the register that stays nearest
-# the mean arrival at clk_ring's registers at every corner (within 2.2 ps of 1.050, 0.661, 0.444 ns at slow, typ, fast).
+# clk_core budgets count from the clock arrival at g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK, the register that stays nearest
+# the mean arrival at clk_core's registers at every corner (within 1.5 ps of 2.570, 1.661, 1.138 ns at slow, typ, fast).
+# clk_ring budgets count from the clock arrival at u_ring.entry0[7]$_DFFE_PP_/CLK, the register that stays nearest
+# the mean arrival at clk_ring's registers at every corner (within 2.0 ps of 1.121, 0.705, 0.474 ns at slow, typ, fast).
 
 # SLOT-COUNT INPUT
-set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max 3.6 [get_ports {cnt_data* cnt_first cnt_valid}]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 [get_ports {cnt_data* cnt_first cnt_valid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max 3.6 [get_ports cnt_ready]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 [get_ports cnt_ready]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max 3.6 [get_ports {cnt_data* cnt_first cnt_valid}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 [get_ports {cnt_data* cnt_first cnt_valid}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max 3.6 [get_ports cnt_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 [get_ports cnt_ready]
 
 # TIMING CORRECTION
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max [expr {0.45 * 9.009}] [get_ports tc_*]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 [get_ports tc_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max [expr {0.45 * 9.009}] [get_ports tc_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 [get_ports tc_*]
 
 # A PRIORI AND EXTRINSIC
-set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max [expr {0.5 * 9.009}] [get_ports {apr_data* apr_first apr_valid ext_ready}]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 [get_ports {apr_data* apr_first apr_valid ext_ready}]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max [expr {0.5 * 9.009}] [get_ports {apr_ready ext_data* ext_first ext_last ext_valid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 [get_ports {apr_ready ext_data* ext_first ext_last ext_valid}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max [expr {0.5 * 9.009}] [get_ports {apr_data* apr_first apr_valid ext_ready}]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 [get_ports {apr_data* apr_first apr_valid ext_ready}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max [expr {0.5 * 9.009}] [get_ports {apr_ready ext_data* ext_first ext_last ext_valid}]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 [get_ports {apr_ready ext_data* ext_first ext_last ext_valid}]
 
 # REGISTER RING
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {ring_in* ring_in_start}]
-set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_start}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {ring_out* ring_out_start}]
-set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_start}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.entry0[7]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {ring_in* ring_in_start}]
+set_input_delay -clock clk_ring -reference_pin [get_pins {u_ring.entry0[7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_start}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.entry0[7]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {ring_out* ring_out_start}]
+set_output_delay -clock clk_ring -reference_pin [get_pins {u_ring.entry0[7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_start}]
 
 # SCAN
-set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max [expr {0.4 * 9.009}] [get_ports scan_in*]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 [get_ports scan_in*]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max [expr {0.4 * 9.009}] [get_ports scan_out*]
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 [get_ports scan_out*]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max [expr {0.4 * 9.009}] [get_ports scan_in*]
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 [get_ports scan_in*]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max [expr {0.4 * 9.009}] [get_ports scan_out*]
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 [get_ports scan_out*]
 
 # CROSSINGS
 # The ring and the core meet only through toggle handshakes whose data is held until the acknowledge,

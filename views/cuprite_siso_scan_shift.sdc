@@ -7,7 +7,7 @@ set test_mux(clk_ring) u_clocks.u_mux_ring.u_cell/X
 set core_clock_pin u_clocks.u_or_core.u_cell/X
 set gate_output(a) u_clocks.u_gate_a.u_cell/GCLK
 set gate_output(b) u_clocks.u_gate_b.u_cell/GCLK
-set synchronizer_inputs [get_pins {{u_clocks.u_enable_a.stage[0]$_DFF_NP0_/D} {u_clocks.u_enable_b.stage[0]$_DFF_NP0_/D} {u_clocks.u_rst_core_a.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_b.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_core.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_ring.stage[0]$_DFF_P_/D} {u_clocks.u_rst_ring_core.stage[0]$_DFF_PP0_/D} {u_clocks.u_rst_ring_ring.stage[0]$_DFF_PN0_/D} {u_clocks.u_status_a.stage[0]$_DFF_PP0_/D} {u_clocks.u_status_b.stage[0]$_DFF_PP0_/D} {u_ring.u_ack_sync.stage[0]$_DFF_PP0_/D} {u_ring.u_status_sync.stage[0]$_DFF_PP0_/D} {u_ring_core.u_ack_sync.stage[0]$_DFF_PP0_/D} {u_ring_core.u_request_sync.stage[0]$_DFF_PP0_/D}}]
+set synchronizer_inputs [get_pins {{u_clocks.u_enable_a.stage[0]$_DFF_NP0_/D} {u_clocks.u_enable_b.stage[0]$_DFF_NP0_/D} {u_clocks.u_rst_core_a.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_b.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_core.stage[0]$_DFF_PN0_/D} {u_clocks.u_rst_core_echo.stage[0]$_DFF_PP0_/D} {u_clocks.u_rst_core_ring.stage[0]$_DFF_P_/D} {u_clocks.u_rst_ring_core.stage[0]$_DFF_PP0_/D} {u_clocks.u_rst_ring_ring.stage[0]$_DFF_PN0_/D} {u_clocks.u_status_a.stage[0]$_DFF_PP0_/D} {u_clocks.u_status_b.stage[0]$_DFF_PP0_/D} {u_ring.u_ack_sync.stage[0]$_DFF_PP0_/D} {u_ring.u_status_sync.stage[0]$_DFF_PP0_/D} {u_ring_core.u_ack_sync.stage[0]$_DFF_PP0_/D} {u_ring_core.u_request_sync.stage[0]$_DFF_PP0_/D}}]
 
 # CLOCKS
 create_clock -name clk_scan -period 20.0 [get_ports clk_scan]
@@ -41,24 +41,24 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_*]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input" {rst_* cnt_* apr_* ext_* ring_* scan_*}]
 set_load 0.020 [all_outputs]
 
-# clk_core budgets count from the clock arrival at g_count[4].u_buffer.capture[48]$_DFF_P_/CLK, the register that stays nearest
-# the mean arrival at clk_core's registers at every corner (within 1.5 ps of 2.581, 1.649, 1.126 ns at slow, typ, fast).
-# clk_scan_ring budgets count from the clock arrival at u_ring.write_addr[3]$_DFFE_PP_/CLK, the register that stays nearest
-# the mean arrival at clk_scan_ring's registers at every corner (within 2.2 ps of 1.053, 0.663, 0.445 ns at slow, typ, fast).
+# clk_core budgets count from the clock arrival at g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK, the register that stays nearest
+# the mean arrival at clk_core's registers at every corner (within 1.5 ps of 2.674, 1.722, 1.183 ns at slow, typ, fast).
+# clk_scan_ring budgets count from the clock arrival at u_ring.entry0[7]$_DFFE_PP_/CLK, the register that stays nearest
+# the mean arrival at clk_scan_ring's registers at every corner (within 2.0 ps of 1.123, 0.701, 0.473 ns at slow, typ, fast).
 
 # CORE PORTS
 set inputs [get_ports {cnt_data* cnt_first cnt_valid apr_data* apr_first apr_valid ext_ready scan_in*}]
 set outputs [get_ports {cnt_ready tc_* apr_ready ext_data* ext_first ext_last ext_valid scan_out*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max 8.0 $inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 $inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -max 8.0 $outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {g_count[4].u_buffer.capture[48]$_DFF_P_/CLK}] -min 0.0 $outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max 8.0 $inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 $inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -max 8.0 $outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {g_lane[0].u_engine.tree_max[57]$_DFF_P_/CLK}] -min 0.0 $outputs
 
 # RING PORTS
-set_input_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -max 8.0 [get_ports {ring_in* ring_in_start}]
-set_input_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_start}]
-set_output_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -max 8.0 [get_ports {ring_out* ring_out_start}]
-set_output_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.write_addr[3]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_start}]
+set_input_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.entry0[7]$_DFFE_PP_/CLK}] -max 8.0 [get_ports {ring_in* ring_in_start}]
+set_input_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.entry0[7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_in* ring_in_start}]
+set_output_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.entry0[7]$_DFFE_PP_/CLK}] -max 8.0 [get_ports {ring_out* ring_out_start}]
+set_output_delay -clock clk_scan_ring -reference_pin [get_pins {u_ring.entry0[7]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ring_out* ring_out_start}]
 
 # CROSSINGS
 set ring_registers [all_registers -clock clk_scan_ring -edge_triggered -cells]
