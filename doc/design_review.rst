@@ -238,10 +238,14 @@ Second review
        is two clk_core stages longer than that copy, so the toggle that the
        reset leaves is cleared before it can emerge. The ring node takes the
        core reset on clk_ring edges in the same way, so a response or read
-       never mixes two values.
+       never mixes two values. The core end's two toggles take the core reset
+       only as the node sees it, so the node has cleared its end before a
+       toggle moved by a core reset can reach its synchronizers.
      - reset_ring (reset at each cycle of a core write), reset_both, ring unit
-       check, reset-domain crossing bench (ring reset across the cycle of a
-       write strobe, core reset across the edge of a response)
+       check (QUEUE reads across a core reset), reset-domain crossing bench
+       (ring reset across the cycle of a write strobe, core reset across the
+       edge of a response and across QUEUE reads, synchronizers resolving in
+       either order)
      - Fixed, covering runs pass
    * - 4
      - A bank swap during programming loads a half-written slot LLR table. Its

@@ -10,7 +10,7 @@ ports, registers and protocols are specified in the interface specification
 the block and what the hand-off views contain.
 
 The clock, power and view-check figures in these notes come from the routed
-layout of commit e8c9794 (runs r31 and r32), which the committed views
+layout of commit 837fd9e (runs r34 and r35), which the committed views
 describe. The
 pin map and the per-interface port timing tables were taken from the layout of
 run r08; the pins have not moved since, and the port figures differ by the
@@ -221,22 +221,22 @@ Clock insertion delay per mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The insertion delay per mode, from the run record Insertion delay per mode
-(run r31), in ns:
+(run r34), in ns:
 
 ======  ======  =========================  =========================
 Mode    Corner  Registers min/mean/max     SRAMs min/mean/max
 ======  ======  =========================  =========================
-func_a  slow    2.274 / 2.476 / 2.659      2.387 / 2.520 / 2.622
-func_a  typ     1.467 / 1.586 / 1.714      1.502 / 1.617 / 1.713
-func_a  fast    1.004 / 1.080 / 1.182      1.000 / 1.100 / 1.191
-func_b  slow    2.239 / 2.441 / 2.624      2.352 / 2.485 / 2.587
-func_b  typ     1.447 / 1.566 / 1.694      1.482 / 1.597 / 1.693
-func_b  fast    0.992 / 1.067 / 1.170      0.988 / 1.088 / 1.179
+func_a  slow    2.262 / 2.570 / 2.758      2.423 / 2.522 / 2.621
+func_a  typ     1.477 / 1.661 / 1.790      1.577 / 1.639 / 1.722
+func_a  fast    1.019 / 1.138 / 1.234      1.083 / 1.126 / 1.200
+func_b  slow    2.256 / 2.564 / 2.752      2.417 / 2.516 / 2.615
+func_b  typ     1.473 / 1.656 / 1.786      1.573 / 1.635 / 1.718
+func_b  fast    1.016 / 1.135 / 1.231      1.080 / 1.123 / 1.197
 ======  ======  =========================  =========================
 
-Modes A and B differ by at most 0.035 ns at any core clock pin, and the skew
-over the core clock's pins is 0.385 ns at the slow corner. A top that balances
-its tree against the block should take the mean (2.48 ns at the slow corner)
+Modes A and B differ by at most 0.006 ns at any core clock pin, and the skew
+over the core clock's pins is 0.496 ns at the slow corner. A top that balances
+its tree against the block should take the mean (2.57 ns at the slow corner)
 for the port registers. The pad clocks clk_a and clk_b drive the test mux at
 the block's root directly, with no buffer at the pin, so their pin load is a
 mux2_2 input and its wire.
@@ -377,7 +377,7 @@ each view in OpenSTA with the sign-off installation hidden and holds every
 input and output delay, as the arrival or required time that it implies at the
 port, to sign-off's reading of the mode's constraints on the same layout within
 5 ps at each corner, which covers the reference register's gap to each
-corner's mean (at most 2.2 ps on the current layout, given in the view) and
+corner's mean (at most 2.0 ps on the current layout, given in the view) and
 that of sign-off's own choice (under 0.2 ps).
 
 Each timing model is written in a session with one corner loaded, because the
@@ -437,25 +437,24 @@ the stricter side for hold inside the block. Written that way, every view
 passes ``make check-views``, on the layout of r18 in the release runs r20
 (commit 021b8fe) and r23 (commit c014f05), and on the layout of r24 (commit
 3e3b1a2) in r24, in the release run r25 (commit cf909c2) and in r26 (commit
-e5dc8b3). On the layout of commit e8c9794, built from the RTL with the ring
-handshakes' reset change, they pass in r31 and r32 with these figures:
+e5dc8b3). On the layout of commit 837fd9e (r34 and r35) they pass with these
+figures:
 
 =====================  ================  ==================  ======
 Models                 Figures compared  Largest difference  Result
 =====================  ================  ==================  ======
-func_a slow            1188              +7.1 ps             PASS
-func_a typ             1188              -2.1 ps             PASS
+func_a slow            1188              +5.3 ps             PASS
+func_a typ             1188              -2.2 ps             PASS
 func_a fast            1188              +1.7 ps             PASS
-func_b slow            1188              +6.8 ps             PASS
-func_b typ             1188              -2.4 ps             PASS
-func_b fast            1188              +1.5 ps             PASS
+func_b slow            1188              +4.9 ps             PASS
+func_b typ             1188              -2.3 ps             PASS
+func_b fast            1188              +1.6 ps             PASS
 =====================  ================  ==================  ======
 
-The hold requirement of ``ring_in_start`` lies within 0.2 ps of flat timing
-(0.4668 against 0.4666 ns, rise, func_a slow), and the largest difference is
-a late clock-to-output figure of ``ext_data[74]`` (3.6700 against 3.6629 ns).
-On the layout of r24 the largest was +7.2 ps, on ``tc_phase[0]``, and on that
-of r18 +6.8 ps, on the same figure. The LEF
+On the layout of r31 (commit e8c9794) the largest difference was +7.1 ps, a
+late clock-to-output figure of ``ext_data[74]`` (3.6700 against 3.6629 ns), on
+that of r24 +7.2 ps, on ``tc_phase[0]``, and on that of r18 +6.8 ps, on the
+same figure. The LEF
 passes with 307 pins, 3010.56 x 2007.18 um and obstructions on Metal1 to
 TopMetal1. On the layout of r16 the models, written with the router's
 default, passed too (largest difference +7.9 ps at the slow corner, a hold

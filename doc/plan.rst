@@ -818,27 +818,30 @@ missed that recovery check by 1.1 ns.
 The ECO stage on the routed layout therefore does three things to the clocks
 and the reset before it repairs timing:
 
-* The core reset's chains are replaced by a tree of 183 buffers in three
-  levels on the layout of r31, each buffer at the middle of a group of eight loads. The recovery
+* The core reset's chains are replaced by a tree of 182 buffers in three
+  levels on the layout of r34, each buffer at the middle of a group of eight loads. The recovery
   slack grows to about 5.3 ns, so no register needs an early clock for it.
 * The buf_16 that the builder puts at clk_a and clk_b, whose only load is the
   test mux beside the pin, is taken out. Every clock pin of the mode comes
   about 0.1 ns earlier.
 * Along the latest register's clock path, a buffer that drives a long wire is
   sized up where that makes the latest arrival earlier (three on the r16
-  layout, twelve on that of r18, four on that of r24, seven on that of r31), and every register
-  clock pin more than 0.55 ns of mean latency ahead of the latest gets one or
-  two buf_2 of its own (none on the layouts of r18, r24 and r31).
+  layout, twelve on that of r18, four on that of r24, seven on that of r31,
+  three on that of r34), and every register clock pin more than 0.55 ns of
+  mean latency ahead of the latest gets one or two buf_2 of its own (none on
+  the layouts of r18, r24, r31 and r34).
 
 The reset tree's top level hangs on one more buf_16 beside the scan bypass
 mux, whose limit of 300 fF the wires across the die exceed (347 fF on the
 first build of the r18 layout).
 
 The figures per mode and corner, for registers and SRAMs apart, stand in the
-run record Insertion delay per mode. On the layout of r31, built from the RTL
-with the ring handshakes' reset change, the largest insertion delay is 2.659 ns
-(func_a, slow corner) and the skew 0.385 ns, modes A and B agree within
-0.035 ns, and the margin to the cap is 341 ps. On the layout of r24 the
+run record Insertion delay per mode. On the layout of r34, built with the
+or2_1 at the mux and the core end's toggles reset as the ring node sees the
+core reset, the largest insertion delay is 2.758 ns (func_a, slow corner) and
+the skew 0.496 ns, modes A and B agree within 0.006 ns, and the margin to the
+cap is 242 ps. On the layout of r31 (commit e8c9794) the figures were
+2.659 ns, 0.385 ns and 0.035 ns, and on the layout of r24 the
 figures were 2.882 ns (func_b), 0.504 ns and 0.029 ns. On the layout of r18, with the buffers
 above the leaves still outside the engine regions, the figures were 2.975 ns,
 0.543 ns and 0.021 ns, and on that of r16, whose leaf buffers stood outside
@@ -872,8 +875,8 @@ session with one corner loaded and that corner's parasitics, so the 5% derates
 cancel, and a register on a falling edge counts from half a period. Sign-off's
 ``clock_skew_ns`` is the largest spread over every mode (scan_shift too), every
 corner and every clock of the arrival that its own audit records at each clock
-pin. On the layout of r31 both read 0.385 ns at the slow corner (0.504 ns on
-that of r24, 0.543 ns on that of r18, 0.563 ns on that of r16 and 0.784 ns on that of r13), because the flow extracts the layout as sign-off does and the
+pin. On the layout of r34 both read 0.496 ns at the slow corner (0.385 ns on
+that of r31, 0.504 ns on that of r24, 0.543 ns on that of r18, 0.563 ns on that of r16 and 0.784 ns on that of r13), because the flow extracts the layout as sign-off does and the
 widest spread lies on clk_core in func_a and func_b.
 
 Port budgets

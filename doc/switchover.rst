@@ -3,7 +3,7 @@ Switch-over simulation
 
 The core clock of Cuprite-SISO comes from a glitch-free mux in ``u_clocks``. Each
 pad clock passes its test mux and a latch-based gate (sg13g2_lgcp_1), and an
-sg13g2_or2_2 joins the two gated clocks into clk_core. The switch-over
+sg13g2_or2_1 joins the two gated clocks into clk_core. The switch-over
 simulation takes the whole block from clk_a to clk_b and back under ring
 command, with traffic on every port, and watches the output of that OR cell.
 It must show three things:
@@ -132,7 +132,7 @@ edge in the netlist runs, and 1 ns and 2 ns in the RTL run.
 
 ``make switchover`` is a step of CI and takes about 2 s. ``make switchover-gate``
 takes the routed layout in ``FLOW`` as it stands, builds none of it and takes
-about 5 min per corner (about 10 min for both in r31).
+about 3 min per corner (about 6 min for both in r34).
 
 Results
 -------
@@ -146,19 +146,19 @@ Results
      - Gate, fast
    * - Switch to B, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6064 / 4.4026
-     - 4.5461 / 4.4629
+     - 4.5804 / 4.4286
+     - 4.5340 / 4.4750
    * - Switch to A, shortest high / low phase (ns)
      - 4.5045 / 4.5045
-     - 4.6064 / 4.4026
-     - 4.5461 / 4.4629
+     - 4.5804 / 4.4286
+     - 4.5340 / 4.4750
    * - Steady clk_a at the mux output, high / low (ns)
      - 4.5045 / 4.5045
-     - 4.6064 / 4.4026
-     - 4.5461 / 4.4629
+     - 4.5804 / 4.4286
+     - 4.5340 / 4.4750
    * - Longest low phase, switch to B / to A (ns)
      - 22.9 / 1060.8
-     - 27.4 / 1070.3
+     - 27.5 / 1070.3
      - 17.1 / 1080.8
    * - Phases under 4.5045 ns
      - 0
@@ -181,14 +181,15 @@ Results
      - FAIL
      - FAIL
 
-The figures come from seed 1 on the layout of commit e8c9794, built in run r31
-and again from a clean checkout in the whole sign-off run r32. On the layout of
-r24 (commit 3e3b1a2), before the change of the ring handshakes' resets, the low
-phase was 4.4031 ns (slow) and 4.4630 ns (fast), on that of r18 (commit
-68d71e7) 4.4035 ns and 4.4630 ns, and on that of r16 (commit 2705ea2) 4.4040
-ns and 4.4632 ns. On the layout of r13 (commit ac01785), whose pad clocks still
-had a buf_16 at the pin, the low phase was 4.3955 ns (slow) and 4.4602 ns
-(fast).
+The figures come from seed 1 on the layout of commit 837fd9e, built in run r34
+from the working tree and again from a clean checkout in the whole sign-off run
+r35. That commit changed the OR of the gated clocks from an or2_2 to an or2_1
+(section Short phases at gate level). With the or2_2 the low phase was 4.4026
+ns (slow) and 4.4629 ns (fast) on the layout of r31 (commit e8c9794), 4.4031
+ns and 4.4630 ns on that of r24 (commit 3e3b1a2), 4.4035 ns and 4.4630 ns on
+that of r18 (commit 68d71e7), and 4.4040 ns and 4.4632 ns on that of r16
+(commit 2705ea2). On the layout of r13 (commit ac01785), whose pad clocks
+still had a buf_16 at the pin, it was 4.3955 ns (slow) and 4.4602 ns (fast).
 
 Before the SDF propagated its clocks, the slow corner read two wrong extrinsic
 words at the switch to B (668 and 669 of codeword 0, the second with unknown
@@ -252,9 +253,11 @@ At the slow corner the SDF gives these delays along the A side:
 
 These delays are those of the layout of r08, where the low phase was
 4.5045 - 0.1115 = 4.3930 ns at the slow corner and 4.4596 ns at the fast one.
-On the layout of r13 it was 4.3955 ns and 4.4602 ns, on that of r16, without the buf_16 at the pad, 4.4040 ns and 4.4632 ns, on that of r18 4.4035 ns and 4.4630 ns, on that of r24 4.4031 ns and 4.4630 ns, and on that of r31 it is 4.4026 ns and 4.4629 ns. The mux2_2 and the or2_2 cause most of it.
-The clk_b side behaves the same way (5.1104 ns low and 5.3066 ns high at the
-slow corner).
+The mux2_2 and the or2_2 caused most of it. With the or2_1 the low phase is
+4.4286 ns (slow) and 4.4750 ns (fast) on the layout of r34, so the OR stage
+now costs about 0.03 ns less (Results above give the figures of the earlier
+layouts). The clk_b side behaves the same way (5.1342 ns low and 5.2828 ns
+high at the slow corner in r34).
 
 Cells of the same functions that would pass both edges alike at both corners
 were searched for. From the kit's Liberty tables at the loads of this path (within
@@ -296,10 +299,36 @@ low phase still misses by about 5 ps at the slow corner and the high phase by
 0.4 ps at the fast one. A buf_4 at the pad with inv_8 into nand2_2 leaves
 +6.3 ps and +1.0 ps at 2.818 ns.
 
+On the layout of r34, built with the or2_1, the script reads +0.0755 ns (slow)
+and +0.0294 ns (fast) for the built path, within 0.4 ps of the gate-level
+runs, with 242 ps left to the cap (2.758 ns). The or2_1 was taken because it
+keeps the mux's structure and every pin that the constraints, the flow and
+the benches name, and it costs 0.03 ns at the root. The choices below change
+the OR into a NOR with an inverter or a NAND of inverted gated clocks:
+
+==============================  ==========  ==========  =====================
+Cells on the path (r34)         Distortion  Distortion  Largest insertion,
+                                slow (ns)   fast (ns)   func_a / func_b (ns)
+==============================  ==========  ==========  =====================
+built (mux2_2, or2_1)           +0.0755     +0.0294     2.758 / 2.752
+mux2_1, or2_1                   +0.0627     +0.0230     2.780 / 2.773
+mux2_1, nor2_2 + inv_1          +0.0388     +0.0124     2.753 / 2.744
+mux2_1, inv_4 + nand2_2         +0.0244     +0.0087     2.755 / 2.762
+mux2_1, inv_8 + nand2_2         +0.0138     +0.0030     2.818 / 2.825
+mux2_1, inv_16 + nand2_2        -0.0066     -0.0058     2.931 / 2.939
+buf_4, mux2_1, inv_8 + nand2_2  -0.0054     -0.0045     2.932 / 2.825
+==============================  ==========  ==========  =====================
+
+A negative distortion shortens the high phase by as much, so the two closest
+choices miss the figure by 4.5 to 6.6 ps at the high phase instead of the low
+one. No choice within the kit's sizes makes the distortion zero at both
+corners.
+
 The plan judges the pulse figure in a zero-delay simulation and leaves
 duty-cycle distortion to the pulse-width check of static timing, with an
 estimate of about 0.08 ns at the slow corner. The distortion measured here is
-0.11 ns, and the gate-level runs fail the 4.5045 ns figure by that amount.
+0.076 ns with the or2_1 (r34), and the gate-level runs fail the 4.5045 ns
+figure by that amount.
 
 Not covered
 -----------

@@ -46,4 +46,6 @@ r30   a80cb7a     stopped      +0.514          0.0       +0.174   0         n/a 
 r31   e8c9794     partial      +0.574          0.0       +0.105   0         n/a    876,997      `r31 <r29-reset-crossings.rst>`_
 r32   e8c9794     sign-off     +0.574          0.0       +0.105   0         0      876,997      `r32 <r29-reset-crossings.rst>`_
 r33   f61abe5     release      +0.574          0.0       +0.105   0         0      876,997      `r33 <r33-release.rst>`_
+r34   65441b7+    partial      +0.509          0.0       +0.139   0         n/a    878,225      `r34 <r34-queue-reset.rst>`_
+r35   e5202f6     sign-off     +0.509          0.0       +0.139   0         0      878,225      `r35 <r34-queue-reset.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
