@@ -48,4 +48,5 @@ r32   e8c9794     sign-off     +0.574          0.0       +0.105   0         0   
 r33   f61abe5     release      +0.574          0.0       +0.105   0         0      876,997      `r33 <r33-release.rst>`_
 r34   65441b7+    partial      +0.509          0.0       +0.139   0         n/a    878,225      `r34 <r34-queue-reset.rst>`_
 r35   e5202f6     sign-off     +0.509          0.0       +0.139   0         0      878,225      `r35 <r34-queue-reset.rst>`_
+r36   19fb356     release      +0.509          0.0       +0.139   0         0      878,225      `r36 <r36-release.rst>`_
 ====  ==========  ===========  ==============  ========  =======  ========  =====  ===========  ===============================
